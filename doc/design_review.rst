@@ -1,0 +1,244 @@
+==========================
+Tours-IPB Design Review
+==========================
+
+The table below keeps each fault that the plan review showed with a failing
+case, the fix now in the specification or the reason for none, and the
+testbench run (``+test=...``) or project run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A synchronous reset cannot reach the gated branch while the root gate is
+       closed. After an idle period a reset of clk_l2 alone leaves lines,
+       credits and the sweep untouched, and a later lookup hits a cleared line.
+     - high
+     - The synchronized reset enables the root gate and every local gate, and
+       the reset itself starts the sweep.
+     - four-state simulation, ``+test=reset_l2``
+   * - R2
+     - With one fill register behind a registered ``fill_ready``, a fill that
+       waits for its bank is overwritten by the next one and its entry leaks.
+     - high
+     - Two-entry fill buffer.
+     - ``+test=races``
+   * - R3
+     - A promoted line with a parity error still cascades to the L2 unmarked,
+       so the L1I refetches the corrupt copy.
+     - high
+     - A failed promotion cancels its cascade without spending a credit, and
+       APB can inject a parity error into the next fill.
+     - ``+test=parity``
+   * - R4
+     - A filter read for every candidate plus read-modify-write training needs
+       about 1.8 accesses a cycle from one port.
+     - high
+     - Only the queue head reads the filter, and training is merged in a
+       pending-update table and written back once, about 0.8 accesses a cycle.
+     - ``+test=workload``, ``+test=filter``
+   * - R5
+     - Dropping candidates while the table is full makes an entry live 63 to
+       65 cycles, below the planned prefetch bandwidth.
+     - medium
+     - The passing candidate waits at the queue head with its tags read and
+       claims the next freed entry. The limit is an efficiency of at least
+       0.94 against the measured peak.
+     - ``+test=workload``
+   * - R6
+     - Lookups and allocations share one tag read port, so two promotions
+       plus fills a cycle cannot hold as a sustained rate.
+     - high
+     - The rate is measured over a burst of back-to-back fills with hits to
+       the other way-pair.
+     - ``+test=workload``
+   * - R7
+     - A just-promoted line can be read unreferenced by an allocation before
+       its referenced bit is written, then cascaded again and trained down.
+     - medium
+     - Referenced and pinned bits are flops set at the hit decision.
+     - ``+test=races``
+   * - R8
+     - With four credits, victims can take every credit, so a promotion waits
+       for its cascade credit and misses 6 cycles.
+     - medium
+     - ``CASC_CREDITS`` = 8, the L2 returns a credit within 4 cycles, and a
+       low-priority line never takes the last credit.
+     - ``+test=workload``
+   * - R9
+     - After a reset of clk_l2 alone, candidates are filtered with default
+       settings until the configuration transfer ends.
+     - medium
+     - The transfer starts at reset release, and the ports open only when
+       sweep and transfer are both complete.
+     - ``+test=reset_l2``
+   * - R10
+     - 512 south data pins per half need 49 um of M5 and do not fit a 20 um
+       channel.
+     - medium
+     - Each half's data pins are spread over about 60 um centred on its
+       channel.
+     - floorplan check
+   * - R11
+     - Power enters only at the ends of the M7 straps, and an edge-fed
+       estimate exceeds 2.5% at a 12 to 15% share. The default feed of every
+       M7 pin would hide it.
+     - high
+     - Sign-off feeds the strap ends only, and the share and M5 strap width
+       are derived from that analysis and held by CI.
+     - sign-off ir, grid analysis at floorplan
+   * - R12
+     - The macro area was understated at 6,848 um2 against 6,984 um2 in the
+       LEF views.
+     - low
+     - Corrected, and the core is recomputed from the first synthesis.
+     - floorplan check
+   * - R13
+     - A second candidate for a pending line finds it absent and allocates a
+       second way, so a lookup hits two ways and promotes the wrong line.
+     - high
+     - A pending way counts as present, the duplicate check covers the
+       allocation stages, and one allocation per set is in flight.
+     - ``+test=races``
+   * - R14
+     - A lookup reading a set in the cycle of its fill's parity write sees the
+       old bits and reports a good line with ``prom_err``.
+     - high
+     - A same-cycle read takes the written bits, and per-line flops are
+       sampled at the read.
+     - ``+test=races``
+   * - R15
+     - A promotion read and a victim read in one cycle collide in the single
+       read register of a half-line.
+     - medium
+     - At most one bank read a cycle, and a victim that has waited 8 cycles
+       goes first.
+     - ``+test=races``
+   * - R16
+     - With ``prom_grant`` low, hits beyond the promotion slots lose their line
+       after answering hit.
+     - medium
+     - A lookup is accepted only with a promotion slot and a cascade slot with
+       a credit reserved.
+     - ``+test=backpressure``
+   * - R17
+     - The cascade copy reaches ``casc_valid`` a cycle after the promotion,
+       breaking either inclusion order or the 6-cycle limit.
+     - medium
+     - The promoted line enters both output registers in the same cycle, its
+       credit reserved at the hit.
+     - ``+test=workload``
+   * - R18
+     - A demand for a line whose candidate is still in the pipeline misses,
+       and the later prefetch is never used and trains down.
+     - low
+     - The demand drops the candidate and trains up.
+     - ``+test=races``
+   * - R19
+     - A promotion can transfer before its hit response when
+       ``dmd_rsp_ready`` is low.
+     - low
+     - ``prom_valid`` rises only after the response has been taken.
+     - ``+test=backpressure``
+   * - R20
+     - With a registered root gate enable, the first transfer after idle is
+       lost.
+     - high
+     - The enable comes straight from the port valids and busy flags, with
+       the idle detector beside the root gate.
+     - ``+test=stray``
+   * - R21
+     - Tag parity is stored but unchecked, so one flipped tag bit hits the
+       wrong line or cascades to the wrong address.
+     - high
+     - Lookups compare the tag with its parity, and a bad way is counted,
+       invalidated and never cascaded or trained.
+     - ``+test=parity``
+   * - R22
+     - With no credits and a full cascade buffer, a victim read blocks its
+       fill, so ``fill_ready`` depends on ``casc_credit``.
+     - high
+     - An unreferenced victim is chosen only with a cascade slot reserved,
+       and low-priority lines age.
+     - ``+test=backpressure``
+   * - R23
+     - Configuring over APB while clk_l2 is held in reset hangs, since the
+       transfer cannot complete and pclk cannot see the reset.
+     - high
+     - ``rst_l2_n`` is synchronized into pclk, writes complete at once and
+       transfer after the reset, and counter reads fail in bounded time.
+     - ``+test=reset_apb``
+   * - R24
+     - A counter below the threshold never rises, so a PC stops prefetching
+       until a reset.
+     - high
+     - One in 2^m filter-dropped candidates passes as a counted probe.
+     - ``+test=filter``
+   * - R25
+     - Over a long grant stall, the L2 evicts the cascaded line and
+       back-invalidates the L1I before the promotion is installed.
+     - medium
+     - No change. The L1I discards a promotion of a line back-invalidated since
+       its cascade, stated as an interface assumption.
+     - ``+test=inclusion``
+   * - R26
+     - An allocation whose set has every way pending or pinned finds no victim
+       and blocks the queue head.
+     - medium
+     - The candidate is dropped and counted.
+     - ``+test=backpressure``
+   * - R27
+     - A lookup that read a set before an allocation claimed its matched way
+       promotes a line from a way given to another line.
+     - medium
+     - The victim choice excludes ways matched by lookups in flight, and such
+       a lookup answers miss.
+     - ``+test=races``
+   * - R28
+     - A stray fill overwrites the way a freed entry last named.
+     - medium
+     - A stray fill is accepted, discarded and counted, and ``fill_ready``
+       never depends on ``fill_id``.
+     - ``+test=stray``
+   * - R29
+     - A reset of clk_l2 during a counter snapshot tears the value read.
+     - low
+     - The snapshot register has no reset and loads only on a request.
+     - ``+test=reset_l2``
+   * - R30
+     - An asynchronous-reset synchronizer needs a non-scan flop, and leaving
+       shift mode starts from the last pattern.
+     - low
+     - Plain scan flops with synchronous reset synchronize the resets, and
+       both resets are asserted on leaving shift mode.
+     - scan shift simulation, four-state simulation
+   * - R31
+     - No path invalidates the buffer, so modified code can be promoted stale.
+     - medium
+     - An APB invalidate-all command, issued by software after modifying
+       code.
+     - ``+test=stray``
+   * - R32
+     - Macro power is counted twice, since sign-off adds its figure to the
+       kit's clock energy of about 2.3 mW a clock pin.
+     - medium
+     - A derived Liberty copy of each macro without internal power.
+     - sign-off power report
+   * - R33
+     - The size estimate leaves out about 5,000 hold and port buffers.
+     - medium
+     - Room for hold buffers beside the macros, and these cells count in the
+       placed size that sets ``OPT_ENTRIES``.
+     - cell counts by class in the run records
+   * - R34
+     - About 660 free-running port flops put idle power at 11 to 18% of full
+       load at SS.
+     - medium
+     - Each port data register is gated by its own valid.
+     - idle-power script, ``+test=idle``

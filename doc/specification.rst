@@ -1,0 +1,834 @@
+===========================
+Tours-IPB Specification
+===========================
+
+.. sectnum::
+   :suffix: .
+
+Tours-IPB is the L2-side instruction prefetch buffer of one server core, with
+one instance for each core. Prefetched instruction lines land in an 8 KiB,
+4-way, 32-set buffer instead of the L1I. A demand miss from the L1I that hits
+the buffer promotes the line to the L1I on its first use and writes it to the
+inclusive L2 at normal insertion priority. A line evicted before any use
+cascades into the L2 at low insertion priority. A filter of 2-bit counters,
+indexed by the PC that triggered each prefetch, drops candidates whose PC has
+produced unused prefetches.
+
+The block is implemented flat, as one level with top module ``tours_ipb``, on
+ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds about 50,000
+cells and nine SRAM macros. The ports, registers, counters and every rule that
+is visible at them are given in the document "Tours-IPB Ports and Registers".
+
+Figures that depend on runs not yet made are marked **[to be recorded]** with
+the run that fixes them.
+
+
+Design Overview
+===============
+
+Candidates from the prefetcher enter on the west edge. Each is checked against
+the lines present, the outstanding prefetches and the candidates in flight,
+then filtered by its trigger PC. A candidate that passes claims an entry of the
+outstanding-prefetch table, reserves a way of its set, and sends a prefetch
+request to the L2. The fill returns on the south edge and is written into the
+data banks, with parity generated for each doubleword.
+
+Demand lookups arrive from the L1I on the north edge. A lookup reads the four
+tags of its set and answers hit or miss in lookup order. A hit reads the line
+from its bank, checks its parity, and places it in the promotion queue, which
+requests the L1I fill port, and in the cascade queue at normal priority, so
+that the L2 keeps inclusion. When an allocation evicts a line that was never
+used, the line is read into the cascade queue at low priority and its filter
+counter is trained down. A line's first promotion trains its counter up.
+
+The table below gives the block's main parameters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Value
+   * - Buffer
+     - 8 KiB, 4 ways, 32 sets, 64-byte lines
+   * - Outstanding prefetches (``OPT_ENTRIES``)
+     - 24 planned, 16 to 32 allowed, final value **[to be recorded from the
+       first synthesis run]**
+   * - Filter
+     - 4,096 2-bit counters
+   * - Cascade credits (``CASC_CREDITS``)
+     - 8
+   * - Clocks
+     - ``clk_l2`` 850 MHz, ``pclk`` 100 MHz, asynchronous
+   * - Latency
+     - lookup to hit or miss at most 4 cycles, lookup to promoted line at
+       most 6 cycles
+
+
+Units
+=====
+
+Every unit below is in the RTL at full size from the first synthesis, one
+module per file. SRAMs, clock gates and synchronizers sit behind wrapper
+modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Contents
+   * - Candidate pipeline
+     - input register, PC hash to a 12-bit filter index, duplicate check,
+       4-entry allocation queue, threshold compare, probe counter
+   * - Filter
+     - the filter macro, the initialization sweep, and the pending-update
+       table that holds training until it is written back
+   * - Outstanding-prefetch table
+     - ``OPT_ENTRIES`` entries of line address, way, filter index and state.
+       It compares the candidate and demand addresses with every entry each
+       cycle, and issues ``preq_``.
+   * - Tag array
+     - four tag macros, and per-line valid, pending, referenced and pinned
+       bits, filter index and per-set round-robin pointer in flops
+   * - Data array
+     - four data macros in two way-pairs
+   * - Demand pipeline
+     - lookup register, tag compare, hit decision, response queue
+   * - Fill pipeline
+     - two-entry 512-bit fill buffer, parity generation, bank write, tag
+       update
+   * - Promotion and cascade queues
+     - line buffers for promotion (request and grant) and cascade (credits),
+       slot and credit reservation, data-bank arbitration
+   * - APB registers
+     - control, threshold, probe rate, commands, status, counter snapshot, and
+       the crossing to and from clk_l2
+   * - Clock and reset
+     - root clock gate and idle detector, local clock gates, reset
+       synchronizers
+
+
+Memories
+========
+
+Macros
+------
+
+The nine macros are listed in the table below with their sizes from the kit's
+LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 22 30
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Address
+   * - line data
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.80
+     - ``{way[0], set}``
+   * - tags
+     - ``fakeregfile_32x46``
+     - 4
+     - 6.08 x 16.80
+     - ``set``, one macro per way
+   * - filter
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.00
+     - ``index[11:4]``
+
+Together they take 6,224.4 + 408.6 + 351.1 = 6,984 um2. The macros have one
+port each, except the tag register files, which have one read port and one
+bit-masked write port. A read returns data in the cycle after the address is
+sampled, and a read of a word being written returns the old word. Their
+Liberty views are typical-only, so every macro path is an estimate until the
+memories have real views.
+
+Data array
+----------
+
+Way-pair 0 holds ways 0 and 1, and way-pair 1 holds ways 2 and 3. Each way-pair
+has a low-half macro (bits 255 to 0) and a high-half macro (bits 511 to 256),
+named P0lo, P0hi, P1lo and P1hi. A line of way w in set s is at address
+``{w[0], s}`` of the two macros of its way-pair. A promotion read in one
+way-pair and a fill write in the other use different banks and proceed in the
+same cycle.
+
+Tag word
+--------
+
+Each tag macro word holds one line of its way. The 46-bit word is laid out as
+the table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Written
+   * - 34:0
+     - tag, ``paddr[45:11]``
+     - at allocation
+   * - 35
+     - tag parity, XOR of bits 34:0
+     - at allocation, and inverted at the fill when tag injection is armed
+   * - 43:36
+     - data parity, bit 36+i is the XOR of doubleword i
+     - at the fill, with bit 36 inverted when data injection is armed
+   * - 45:44
+     - spare, written 0
+     - at allocation
+
+The allocation and the fill each write their own fields by a masked write. A
+lookup compares bits 35:0 with the lookup's tag and its parity, so a single
+flipped bit never matches.
+
+The valid, pending, referenced and pinned bits live in flops, so that a reset
+clears them at once and a hit marks its line referenced in the cycle of its
+hit decision. The 12-bit filter index of each of the 128 lines also lives in
+flops, because it does not fit the tag word.
+
+Filter word
+-----------
+
+The filter macro holds 256 words of 16 counters. Counter ``index[3:0]`` of
+word ``index[11:4]`` occupies bits ``2*index[3:0]+1`` to ``2*index[3:0]``. The
+index is the XOR fold of the trigger PC given in "Tours-IPB Ports and
+Registers", section 4.1.
+
+
+Pipelines and Latency
+=====================
+
+Cycle 0 is the cycle of the handshake at the port. The table below gives the
+work of each cycle. The latency limits are 4 cycles to hit or miss and 6
+cycles to the promoted line, with ``dmd_rsp_ready`` and ``prom_grant`` held high
+and credits returned within 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 30 22
+
+   * - Cycle
+     - Demand lookup
+     - Candidate
+     - Fill
+   * - 0
+     - handshake, address registered
+     - handshake, registered
+     - handshake, 512 bits registered
+   * - 1
+     - tag read of all ways, table compare
+     - table and pipeline compare
+     - table entry read, bank write, tag update, parity, entry freed
+   * - 2
+     - tag compare, hit way, line marked referenced and pinned
+     - into the allocation queue, or dropped
+     -
+   * - 3
+     - ``dmd_rsp_valid``, bank read on a hit
+     -
+     -
+   * - 4
+     - data out, way-pair select, line register
+     -
+     -
+   * - 5
+     - parity check, promotion and cascade buffers
+     -
+     -
+   * - 6
+     - ``prom_valid`` and ``casc_valid`` at the latest
+     -
+     -
+
+The hit response leaves one cycle inside its limit, and the promotion meets
+its limit exactly.
+
+The head of the allocation queue reads the filter when the filter port is
+free. A candidate that passes reads the four tags of its set when the tag read
+port is free, and is dropped if its line is present. Only the queue head
+allocates, so the tags it has read stay true while it waits. It claims a free
+table entry, at the latest in the cycle after a fill frees one, so that an
+entry lives for the fill round trip plus at most 2 cycles. At the claim it
+chooses a victim from the per-line flops, writes the new tag with the pending
+bit, and sends ``preq_``. An unreferenced valid victim is read from its bank
+into the cascade buffer at low priority, with the tag already read for its
+address, and its counter trains down.
+
+
+Arbitration and Ordering
+========================
+
+Each shared resource serves its users in the fixed order of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Resource
+     - Order
+   * - Tag read port
+     - demand lookup, then allocation
+   * - Tag write port of one way
+     - fill, then allocation
+   * - Data bank of one way-pair
+     - promotion read, fill write, victim read. At most one read happens in a
+       cycle across both way-pairs, since each half has one read register.
+       A victim read that has waited 8 cycles goes ahead of the next promotion
+       read.
+   * - Filter port
+     - write-back of a pending update that has reached its limit, candidate
+       read, other write-backs
+   * - Cascade port
+     - normal-priority lines ahead of low-priority lines. A low-priority line
+       never takes the last credit, and waiting low-priority lines age.
+
+The rules below keep the state consistent. What each rule shows at the ports
+is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
+
+1. A promoted line enters the cascade output register in the same cycle as the
+   promotion output register, with its credit reserved for it, so its
+   normal-priority cascade never leaves after its promotion and the L2 holds
+   every line that the L1I holds.
+2. A lookup is accepted only when a promotion slot and a cascade slot with a
+   credit can be reserved for it, counting the lookups in flight, so a hit
+   never waits for buffer space. ``prom_valid`` for a lookup is raised only
+   after its response has been taken.
+3. A line is pinned from its hit decision or victim choice until its bank read
+   and parity check are complete, so it is never chosen as a victim or
+   overwritten meanwhile.
+4. A fill waits until the victim read of its way has completed. An
+   unreferenced valid victim is chosen only when a cascade-buffer slot can be
+   reserved for it, so its read always has a place and ``fill_ready`` never
+   depends on credits.
+5. A lookup that matches an outstanding entry answers miss and marks the entry,
+   so its fill is not installed, and the counter trains up. A lookup that
+   matches a candidate not yet allocated drops it and trains up.
+6. A line is present when its tag matches on a valid or a pending way. Only one
+   allocation for a set is in flight until its tag write has landed, so a
+   lookup never matches two ways.
+7. A tag read in the cycle of a tag write to the same set and way takes the
+   written bits, and the per-line flops are sampled in the cycle of the read.
+   The victim choice excludes a way that a lookup in flight has matched, and a
+   lookup whose way was claimed between its read and its decision answers miss.
+8. A stray fill is accepted, discarded without any write and counted.
+9. A candidate that finds the allocation queue full, or every way of its set
+   pending or pinned, is dropped and counted. Only candidates that reach the
+   queue head read the filter.
+10. Tag parity is checked on every lookup and allocation read, and data parity
+    on every promotion and victim read. A bad line is invalidated and counted,
+    and is never cascaded.
+11. ``INVALIDATE_ALL`` clears every line and marks every outstanding entry, so
+    its fill is discarded.
+
+
+Filter Scheme
+=============
+
+The filter follows the PC-based pollution filter of "A Hardware-based Cache
+Pollution Filtering Mechanism for Aggressive Prefetches" (ICPP 2003, slides 12
+and 13). A history table of 2-bit saturating counters, indexed by a hash of the
+PC of the instruction that triggered each prefetch, decides whether a new
+prefetch is issued. A prefetched line that is referenced before it is evicted
+trains its counter up, and one evicted unreferenced trains it down. Tracking
+the triggering PC rather than the prefetch address lets a smaller table serve
+with less aliasing.
+
+The buffer applies the scheme with these changes.
+
+* Every line in the buffer is a prefetch, so no prefetch bit is kept. The
+  per-line referenced bit tells a used line from an unused one.
+* The counter is trained up on a line's first promotion, and also when a
+  demand lookup meets an outstanding prefetch or a candidate for its line,
+  since such a prefetch was useful but late.
+* A candidate passes when its counter is at least ``THRESHOLD`` (2 at reset).
+  Counters start at 2.
+* A counter below the threshold would never rise again, because its candidates
+  are never prefetched. One in 2^m candidates dropped by the filter therefore
+  passes as a counted probe (m = ``PROBE``, 4 at reset).
+
+The filter macro has one unmasked port, so training is not written by a
+read-modify-write of its own. An update is held as a per-counter change in a
+pending-update table of 8 entries indexed by filter word. A candidate read of
+that word applies the change to its decision, and the merged word is written
+back with one write. An entry that must leave the table without a candidate
+read takes one read and one write. The port therefore carries at most one read
+for each allocation and one write for each update, about 0.8 accesses per cycle
+at 0.4 lines per cycle. An update that finds the table full is dropped and
+counted, and the workload run's target for such drops is 0.
+
+After a clk_l2 reset a sweep writes the 256 words to counters of 2, one word a
+cycle, before the candidate port opens.
+
+
+Throughput
+==========
+
+Prefetch bandwidth
+------------------
+
+An outstanding entry is held for the L3 round trip of 60 cycles plus at most 2
+cycles between the fill that frees it and the next claim. The table therefore
+bounds the sustained prefetch bandwidth at ``OPT_ENTRIES`` / 62 lines per cycle,
+against an ideal of ``OPT_ENTRIES`` / 60. The table below gives both across the
+accepted range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``OPT_ENTRIES``
+     - Ideal, lines per cycle
+     - Bound, lines per cycle
+   * - 16
+     - 0.27
+     - 0.26
+   * - 24
+     - 0.40
+     - 0.39
+   * - 32
+     - 0.53
+     - 0.52
+
+The bound is 60 / 62 = 0.968 of the ideal, which meets the limit of 0.94 on
+the measured efficiency with 0.028 to spare.
+
+Promotions and fills
+--------------------
+
+A promotion read and a fill write proceed in the same cycle when they fall in
+different way-pairs. Sustained, lookups and allocations share the one tag read
+port and fills need earlier allocations, so the rate of two per cycle is shown
+over a burst. ``OPT_ENTRIES`` prefetches are issued first, and their fills then
+return back to back while demand hits stream to the other way-pair.
+
+A promotion every cycle needs a normal-priority cascade every cycle. A credit
+spent in cycle t comes back in cycle t + 4 at the latest, is registered at the
+pin in t + 5, and can be spent again in t + 6, so at most 6 credits are away at
+once and 8 credits cover the loop. The reservation of rule 2 in section 5
+therefore counts a credit that is away as coming back within that loop. If a
+credit were held from the lookup's acceptance until it came back, about 12
+cycles, 8 credits would carry only 0.67 promotions per cycle. In the same way,
+a hit holds a promotion slot from its acceptance to its transfer in cycle 6, so
+the promotion queue needs at least 7 line slots for one promotion per cycle.
+
+Figures
+-------
+
+The testbench's workload run (``+test=workload``) measures the figures below
+and prints each as a ``FIGURE`` line. The limits are those of the sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``candidates_per_kcycle``
+     - candidates accepted per 1,000 cycles with ``cand_valid`` held high
+     - at least 1000
+   * - ``promote_fill_per_kcycle``
+     - promotions plus fills per 1,000 cycles over the burst
+     - at least 2000
+   * - ``prefetch_lines_per_kcycle``
+     - prefetch requests per 1,000 cycles, 60-cycle fill return, distinct
+       candidates
+     -
+   * - ``outstanding_peak``
+     - most prefetches outstanding at once, counted at the ports
+     -
+   * - efficiency
+     - ``prefetch_lines_per_kcycle * 0.06 / outstanding_peak``
+     - at least 0.94
+   * - ``training_dropped``
+     - training updates dropped in the run
+     - 0 (project target)
+   * - ``lookup_hit_cycles``
+     - largest lookup-to-response latency
+     - at most 4
+   * - ``lookup_promote_cycles``
+     - largest lookup-to-``prom_valid`` latency of a hit
+     - at most 6
+
+
+Clocks, Resets and Modes
+========================
+
+Clock domains
+-------------
+
+The block has the clock domains of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Domain
+     - Source
+     - Contents
+   * - clk_l2 free branch
+     - ``clk_l2`` pin
+     - port input registers, the idle detector beside the root gate, the
+       receiving synchronizers
+   * - clk_l2 gated branch
+     - root clock gate
+     - all other clk_l2 logic, behind local clock gates for each register
+       group
+   * - pclk
+     - ``pclk`` pin
+     - APB registers and their side of the crossing
+
+``clk_l2`` is a quarter of the DDR5-6800 memory clock to which the uncore
+locks, so fills cross no synchronizer. ``pclk`` is asynchronous to it.
+Configuration crosses from pclk to clk_l2, and counter snapshots cross back, by
+a request and acknowledge handshake through two-flop synchronizers with the
+data held stable. ``rst_l2_n`` is also synchronized into pclk, so that the APB
+side knows when clk_l2 is in reset even while clk_l2 is stopped.
+
+Resets
+------
+
+Each reset pin is synchronized into its own domain by two plain scan flops.
+Every flop, the synchronizers included, is a scan flop with a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The synchronized
+clk_l2 reset is part of the enable of the root gate and of every local gate,
+so a reset reaches the gated branch even when the gates were closed.
+
+A reset of clk_l2 alone clears lines, table, queues, pipelines and counters,
+restores the credits, and starts the filter sweep. The APB registers keep their
+values, and their transfer to clk_l2 starts when the reset is released. The
+clk_l2 ports open when both the sweep and the transfer are complete. A reset of
+pclk alone returns the APB registers to their defaults, which are then
+transferred to clk_l2, and leaves the counters and traffic running. The
+counter snapshot register has no reset and loads only on a request, so a
+clk_l2 reset during a read cannot tear it. "Tours-IPB Ports and Registers",
+section 7, gives what each reset shows at the ports.
+
+Modes
+-----
+
+The block has two modes, listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clocks
+     - Conditions
+   * - ``func``
+     - clk_l2 850 MHz, pclk 100 MHz
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both 100 MHz
+     - ``scan_en`` = 1, ``scan_mode`` = 1, every clock gate transparent, both
+       synchronized resets held inactive
+
+Eight scan chains shift in ``shift`` mode. Chains 0 to 6 hold the clk_l2 flops
+and chain 7 the pclk flops, so that no chain crosses a clock. Both resets are
+asserted when the block leaves ``shift`` mode, so that it never starts from the
+last pattern.
+
+
+Clock Structure
+===============
+
+The clk_l2 tree has a free branch and a gated branch. The free branch feeds the
+port input registers, the idle detector and the receiving synchronizers. Each
+port data register is gated by its own valid at the pin, so that only the valid
+flops run while the block is idle. The gated branch starts at a root clock gate
+placed next to the ``clk_l2`` pin on the south edge, and feeds every other
+register through a local clock gate for each register group.
+
+The root gate is enabled while the synchronized reset is asserted, and while
+any stage, queue, table entry, sweep or crossing is busy or any port register
+holds a valid. The enable is taken straight from those flops, without another
+register, so that the first transfer after an idle period is never lost. That
+path loses the insertion delay of the tree, so the idle detector sits beside
+the root gate. Every gate is transparent when ``scan_en`` or ``scan_mode`` is 1.
+
+The root gate adds insertion delay to the gated branch, so the tree must balance
+the free and gated branches to within 30 ps at the port registers. The macro
+clock pins may be taken up to 40 ps early, since setup into them has about
+900 ps to spare.
+
+
+Timing Budget
+=============
+
+At the slow corner (SS, 0.63 V, 100 C) a clk_l2 path loses the setup
+uncertainty of 35 ps and an on-chip variation allowance of 5% of the period
+(58.8 ps) from the period of 1176.47 ps, which leaves 1082.6 ps from register
+to register. A port path also loses the external delay. Port budgets count
+from the mean clock arrival at the port registers, and every port has a
+register next to its pin. The table below derives the time left inside the
+block for a port path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Ports
+     - Period (ps)
+     - External (ps)
+     - Derivation
+     - Left inside (ps)
+   * - ``dmd_``, ``prom_`` (north)
+     - 1176.47
+     - 500
+     - 1176.47 - 35 - 58.8 - 500
+     - 582.6
+   * - ``fill_``, ``preq_``, ``casc_`` (south)
+     - 1176.47
+     - 470
+     - 1176.47 - 35 - 58.8 - 470
+     - 612.6
+   * - ``cand_`` (west)
+     - 1176.47
+     - 640
+     - 1176.47 - 35 - 58.8 - 640
+     - 442.6
+   * - ``apb_`` (west, pclk)
+     - 10000
+     - 4000
+     - 10000 - 35 - 500 - 4000
+     - 5465
+   * - ``scan_`` (shift)
+     - 10000
+     - 4000 (40%)
+     - 10000 - 35 - 500 - 4000
+     - 5465
+
+Hold uses an uncertainty of 8 ps and is checked at the fast corner too. The
+macros have typical-only Liberty with about 218 ps from clock to output, taken
+with a 10% derate. The tag read, four 36-bit compares and the hit decision
+share one cycle, about 240 ps of macro time and 350 ps of logic, well inside
+1082.6 ps. The 24-entry table compares two 40-bit addresses each cycle, with
+each address buffered to 24 loads. Each macro input needs about 50 ps of hold
+at the fast corner, so the channels and the tag and filter surroundings keep
+room for hold buffers.
+
+
+Floorplan
+=========
+
+Die size
+--------
+
+The core is a 3:2 rectangle with the long sides north and south, at a starting
+utilization of 48%, because of the wide buses on a thinner stack. Its area is
+the cell area plus the macro area of 6,984 um2, divided by 0.48. The width is
+the square root of 1.5 times that area. The table below shows the range that
+the estimate of 6,700 to 7,700 um2 of cells gives, and the size that the flow
+uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Cell area (um2)
+     - Core area (um2)
+     - Width (um)
+     - Height (um)
+   * - 6,700
+     - 28,509
+     - 206.8
+     - 137.9
+   * - 7,700
+     - 30,592
+     - 214.2
+     - 142.8
+   * - **[to be recorded from the first synthesis run]**
+     -
+     -
+     -
+
+The hold buffers beside the macros and a buffer at every port, about 5,000
+cells together, count in the placed size.
+
+Macro placement
+---------------
+
+The macros are placed as the table below gives, from the data flow. The data
+row is 4 x 33.25 + 2 x 20 = 173 um wide and 46.8 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Object
+     - Place
+   * - Data macros
+     - one row across the middle, flush with the east edge, from west to east
+       P0lo (MY), low-half channel, P1lo (R0), P0hi (MY), high-half channel,
+       P1hi (R0), pins facing their channel
+   * - Half-line channels
+     - about 20 um wide, holding the fill write fan-out, way-pair read
+       multiplexer and read register for bits 255 to 0 and 511 to 256
+   * - Tag macros
+     - north band west of centre, between the ``dmd_`` pins and the data row
+   * - Filter macro
+     - west strip, pins facing east, near the ``cand_`` pins
+   * - Outstanding table, allocation
+     - south-west band, between ``cand_``, ``preq_`` and the tags
+   * - Promotion buffer
+     - north band above the channels
+   * - Fill and cascade buffers
+     - south band below the channels
+
+Pins
+----
+
+Signals route on M2 to M7. Pins are on M5 on the north and south edges and on
+M4 on the west edge, and the east edge has no pins. The table below gives the
+edge of each interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - ``dmd_``, ``prom_``
+   * - South
+     - M5
+     - ``fill_``, ``preq_``, ``casc_``, and ``clk_l2``, ``rst_l2_n`` near the
+       centre
+   * - West
+     - M4
+     - ``cand_``, ``apb_``, ``scan_``, ``pclk``, ``presetn``
+   * - East
+     -
+     - none
+
+On the south edge each half carries 512 data pins (256 of ``fill_data`` and 256
+of ``casc_data``). At two M5 tracks a pin, 512 x 2 x 0.048 = 49.2 um, which does
+not fit a 20 um channel. Each half's data pins are therefore spread over about
+60 um centred on its channel, over the macros beside it, at about 2.4 tracks a
+pin. On the north edge each half's 256 ``prom_data`` pins are spread over its
+channel and the macros beside it in the same way.
+
+
+Power Grid
+==========
+
+The grid has M1 and M2 rails along the cell rows, M5 straps, and M6 and M7
+straps that take a fixed share of those layers' tracks. The top feeds power on
+M7 only, and with no layer above M7 the chip's grid can meet the block only at
+its north and south edges. The M7 straps are therefore the block's supply
+pins, and sign-off feeds the grid at the north and south ends of the M7 straps
+alone. The integration notes give the current of each strap. Macro grids join
+the macros' M4 pins to M5.
+
+The data row is farthest from both fed edges and carries most of the macro
+power, so the M5 straps are wider over it. An edge-fed estimate at a 15% share
+and 0.63 V gave about 2.5% drop from the macros and 10 mW of cells, so the
+share is expected near 20% on M7. The share and the M5 strap width are derived
+from the grid analysis of the floorplan run, written into the floorplan script
+and held by CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Grid figure
+     - Value
+   * - M6 and M7 strap share
+     - **[to be recorded from the floorplan run]**
+   * - M5 strap width over the data row
+     - **[to be recorded from the floorplan run]**
+
+
+Power
+=====
+
+The power targets are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Target
+     - Limit
+     - Measured by
+   * - idle standard-cell power
+     - at most 15% of the workload run's
+     - the project's idle-power script on the routed netlist with parasitics,
+       at SS and TT
+   * - SLVT cells
+     - at most 35% of cells
+     - the project's SLVT count on the routed netlist
+   * - static IR drop
+     - at most 2.5% on each rail at SS
+     - sign-off, with the edge feed
+
+Idle is the clock running with no traffic, after reset and configuration.
+Shallow core sleep keeps ``clk_l2`` running for snoops, so idle power is held
+down by the root clock gate and by the port registers gated by their own
+valid. SLVT
+leakage at SS is about six times LVT's, so SLVT cells are kept to the paths
+that need them, and idle power at SS has little margin with 35% SLVT.
+
+For IR analysis each data macro draws 3.0 mW, each tag macro 0.6 mW and the
+filter macro 0.8 mW, 15.2 mW in all. At 0.63 V the limit of 2.5% is 15.75 mV on
+each rail. Sign-off adds this power to whatever a macro's Liberty states, and
+the kit's memories state a clock energy of their own (about 2.3 mW a clock pin
+at 850 MHz). The flow therefore derives at build time a copy of each macro's
+Liberty without internal power, keeps the kit's timing unchanged, and gives
+these copies to sign-off, so that each macro counts at exactly its stated
+power.
+
+
+Stack Derivation
+================
+
+A set-up script derives the M1 to M7 platform from the installed ASAP7
+platform into the build folder. It removes M8, M9, V7 and V8 from the
+technology LEF, the layer RC set-up and the routing set-up. The flow then runs
+with M7 as its top routing layer, and the GDS is checked for any shape above
+M7. The chip team reuses this script.
+
+
+Checks Owned by the Project
+===========================
+
+The sign-off command ``signoff`` judges everything it covers. The project's own
+short scripts cover the checks in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Limit
+   * - scan shift simulation through every chain
+     - every chain shifts a pattern through
+   * - four-state simulation after reset
+     - no control output unknown
+   * - SLVT share
+     - at most 35% of cells
+   * - idle power
+     - at most 15% of the workload run's, at SS and TT
+   * - utilization
+     - 48% at the floorplan
+   * - skew and insertion delay at the port registers
+     - free and gated branches within 30 ps
+   * - M6 and M7 track share
+     - the share written into the floorplan script
+   * - pin sides, macro orientation, routing layers
+     - as section 11
+   * - shapes above M7
+     - none
