@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------------------
+# tools.mk                tool names, synthesis and equivalence targets
+# ------------------------------------------------------------------------------
+
+# Executables
+GATESYN      ?= gatesyn
+EQCHECK      ?= eqcheck
+POPPY        ?= poppy
+TCLSH        ?= tclsh
+OPENROAD_EXE ?= $(shell command -v laypnr)
+export GATESYN EQCHECK POPPY OPENROAD_EXE
+
+PLATFORM_OUT  ?= build/platform/asap7_m7
+SYNTH_DIR     ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tours_ipb.synth.v
+
+.PHONY: synth equivalence check-tools
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(wildcard rtl/*.sv) $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/reports/classes.txt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# Another netlist: make equivalence EQUIV_NETLIST=FILE EQUIV_STAGES=
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
+EQUIV_WORK    ?= $(SYNTH_DIR)/eqcheck
+
+equivalence: $(EQUIV_NETLIST)
+	$(TCLSH) tools/eqcheck.tcl $(EQUIV_NETLIST) "$(EQUIV_STAGES)" $(EQUIV_WORK)
+
+# ------------------------------------------------------------------------------
+# Installed tools
+# ------------------------------------------------------------------------------
+check-tools:
+	@status=0; for tool in $(GATESYN) $(EQCHECK) $(POPPY) laypnr; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; status=1; }; \
+	done; exit $$status
