@@ -1,0 +1,135 @@
+# ------------------------------------------------------------------------------
+# func.sdc                functional mode, clk_l2 at 850 MHz (ps, fF)
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+create_clock -name clk_l2 -period 1176.47 [get_ports clk_l2]
+create_clock -name pclk   -period 10000.0 [get_ports pclk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Scan controls
+# ------------------------------------------------------------------------------
+# scan_mode is static in every mode. Sign-off's functional mode also holds
+# scan_en low, but the flow leaves it free, so that placement and repair see
+# the shift paths at the functional clock and fix their hold.
+set_case_analysis 0 [get_ports scan_mode]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The macros have a typical view only
+foreach macro {fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Delays count from the mean clock arrival at the registers once the tree is
+# built, and from the clock edge before.
+source /opt/signoff/sdc.tcl
+set l2_edge   [at_mean_arrival clk_l2]
+set pclk_edge [at_mean_arrival pclk]
+
+# North: L1I lookup and promotion
+set north_in  [get_ports -filter "direction == input"  {dmd_* prom_*}]
+set north_out [get_ports -filter "direction == output" {dmd_* prom_*}]
+set_input_delay  {*}$l2_edge -max 500.0 $north_in
+set_input_delay  {*}$l2_edge -min 0.0   $north_in
+set_output_delay {*}$l2_edge -max 500.0 $north_out
+set_output_delay {*}$l2_edge -min 0.0   $north_out
+
+# South: L2 fill, prefetch request and cascade
+set south_in  [get_ports -filter "direction == input"  {fill_* preq_* casc_*}]
+set south_out [get_ports -filter "direction == output" {fill_* preq_* casc_*}]
+set_input_delay  {*}$l2_edge -max 470.0 $south_in
+set_input_delay  {*}$l2_edge -min 0.0   $south_in
+set_output_delay {*}$l2_edge -max 470.0 $south_out
+set_output_delay {*}$l2_edge -min 0.0   $south_out
+
+# West: prefetcher candidates
+set west_in  [get_ports -filter "direction == input"  cand_*]
+set west_out [get_ports -filter "direction == output" cand_*]
+set_input_delay  {*}$l2_edge -max 640.0 $west_in
+set_input_delay  {*}$l2_edge -min 0.0   $west_in
+set_output_delay {*}$l2_edge -max 640.0 $west_out
+set_output_delay {*}$l2_edge -min 0.0   $west_out
+
+# West: APB on pclk
+set apb_in  [get_ports -filter "direction == input"  apb_*]
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_input_delay  {*}$pclk_edge -max 4000.0 $apb_in
+set_input_delay  {*}$pclk_edge -min 0.0    $apb_in
+set_output_delay {*}$pclk_edge -max 4000.0 $apb_out
+set_output_delay {*}$pclk_edge -min 0.0    $apb_out
+
+# West: scan, 40% of the period. Chains 0 to 6 hold clk_l2 flops and chain 7
+# the pclk flops. Both controls are timed against clk_l2.
+set l2_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set l2_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_control [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$l2_edge   -max 470.6  $l2_scan_in
+set_input_delay  {*}$l2_edge   -min 0.0    $l2_scan_in
+set_input_delay  {*}$l2_edge   -max 470.6  $scan_control
+set_input_delay  {*}$l2_edge   -min 0.0    $scan_control
+set_input_delay  {*}$pclk_edge -max 4000.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$pclk_edge -min 0.0    [get_ports {scan_in[7]}]
+set_output_delay {*}$l2_edge   -max 470.6  $l2_scan_out
+set_output_delay {*}$l2_edge   -min 0.0    $l2_scan_out
+set_output_delay {*}$pclk_edge -max 4000.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_edge -min 0.0    [get_ports {scan_out[7]}]
+
+# Only in the flow, scan_en also reaches the enables of the pclk flops in chain
+# 7. Both sign-off modes hold it constant, so that path is never used at the
+# functional clock and is left untimed here.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# ------------------------------------------------------------------------------
+# Reset pins
+# ------------------------------------------------------------------------------
+# rst_l2_n and presetn may change at any time and reach only the first flops of
+# two-flop synchronizers. The bound keeps the wire from the pin short, and the
+# synchronizers resolve the timing.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_l2_n presetn}]
+
+# ------------------------------------------------------------------------------
+# Crossings between pclk and clk_l2
+# ------------------------------------------------------------------------------
+# Requests and acknowledges pass two-flop synchronizers. The configuration,
+# index and snapshot words are held stable from before their request is raised
+# until it has been acknowledged, which takes two or more cycles of the
+# receiving clock. The bound keeps each word's skew well below one clk_l2
+# period, and hold between the two unrelated clocks has no meaning.
+
+# Requests and held words, pclk to clk_l2
+set pclk_launch [get_pins {u_cfg_cdc.cfg_req*/CLK u_cfg_cdc.snap_req*/CLK u_cfg_cdc.held_*/CLK}]
+set_max_delay 1000.0 -ignore_clock_latency -from $pclk_launch -to [get_clocks clk_l2]
+set_false_path -hold -from $pclk_launch -to [get_clocks clk_l2]
+
+# Acknowledges, valid flag and counter snapshot, clk_l2 to pclk
+set l2_launch [get_pins {u_cfg_cdc.cfg_ack*/CLK u_cfg_cdc.l2_cfg_valid*/CLK u_cfg_cdc.snap_ack*/CLK u_cfg_cdc.snapshot*/CLK}]
+set_max_delay 1000.0 -ignore_clock_latency -from $l2_launch -to [get_clocks pclk]
+set_false_path -hold -from $l2_launch -to [get_clocks pclk]
