@@ -36,6 +36,7 @@ check-stack: $(PLATFORM_TECH)
 # ------------------------------------------------------------------------------
 include tools/tools.mk
 include flow/Makefile.inc
+include flow/grid.mk
 
 place: pnr-place
 

@@ -72,3 +72,9 @@ reason = "request and acknowledge levels of the configuration and counter handsh
 scheme = "qualified"
 from   = ["u_cfg_cdc.held_enable", "u_cfg_cdc.held_threshold", "u_cfg_cdc.held_probe_shift", "u_cfg_cdc.held_cmd", "u_cfg_cdc.held_index", "u_cfg_cdc.snapshot"]
 reason = "held words, stable from before their request until its acknowledge, loaded on the synchronized request or acknowledge"
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata", "apb_paddr"]
+reason = "registers are at most four bits wide and word aligned, so the upper write-data bits and address bits 1:0 are not decoded"

@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------------------
+# eco.tcl            Timing repair round on the routed block
+# ------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+define_process_corner -ext_model_index 0 X
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Sign-off's own parasitics when their folder is given, else the flow's
+# extraction, read once for each corner. The kit has one set of extraction
+# rules, so a corner without a file of its own takes the slow one's.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir eq ""} {
+    set spef_dir $::env(RESULTS_DIR)/5_4_eco_before
+    file mkdir $spef_dir
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef_dir/SS.spef
+}
+foreach {corner name} {slow SS fast FF} {
+    set spef $spef_dir/$name.spef
+    if {![file exists $spef]} {
+        set spef $spef_dir/SS.spef
+    }
+    read_spef -corner $corner $spef
+}
+
+puts "ECO: before the round"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# State before the edits
+# ------------------------------------------------------------------------------
+# Each instance's master and place, and each net's pins, so that the nets
+# whose pins change or move can be found afterwards.
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+
+# On extracted wires only real hold misses are mended, with the hold cells
+# freed as in the clock tree step. A margin just under zero stops the repair
+# from padding the ends that meet hold narrowly: at 2 ps it added 1,097 cells
+# to a block that had no miss.
+set ::env(HOLD_SLACK_MARGIN) -0.1
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
+
+# Only new and resized cells move: the others are locked while the rows are
+# legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Wires of the changed nets
+# ------------------------------------------------------------------------------
+set moved [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        dict set moved $name 1
+    }
+}
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name]
+                       || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+}
+puts "ECO: [dict size $moved] cells new, resized or moved, $changed nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 \
+    -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# ------------------------------------------------------------------------------
+# After the round
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+
+puts "ECO: after the round"
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
