@@ -510,8 +510,10 @@ follows.
 * Waiting entry, marked by a demand lookup or by ``INVALIDATE_ALL``. The fill is
   discarded without any write to the banks or tags, the way that was pending
   for it becomes invalid, and the entry is freed.
-* Any other id, either ``OPT_ENTRIES`` or more, or an entry that is not waiting.
-  The fill is stray. It is discarded and no state changes.
+* Any other id, either ``OPT_ENTRIES`` or more, or an entry that is not waiting
+  at the fill's transfer. The fill is stray. It is discarded and no state
+  changes. A fill whose entry is freed by an earlier fill before it is handled
+  is also stray.
 
 A freed entry can be claimed again from the next cycle, so an id is never
 reused before its fill has been transferred. ``fill_ready`` falls only while
@@ -540,10 +542,20 @@ A lookup whose line is held by a candidate that has not yet claimed an entry
 misses and drops that candidate. In both cases the candidate's counter trains
 up, but only for the first lookup that marks the entry or drops the candidate.
 
-``dmd_ready`` falls only when the block cannot reserve a promotion slot and a
-cascade slot with a credit for one more lookup, counting the lookups already in
-flight, or when the response queue is full. Candidates, fills and allocations
-never hold back a lookup.
+``dmd_ready`` is driven from a flop, so it reflects the lookups in flight at
+the end of the cycle before. A lookup is in flight from its transfer until its
+response transfer if it misses, or until its promotion transfer if it hits.
+Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
+
+1. At least 7 lookups are in flight, which hold every promotion slot.
+2. At least 4 lookups wait for the transfer of their response.
+3. At least 6 lookups in flight hold a credit claim. A hit holds its claim until
+   its normal-priority cascade is transferred or cancelled.
+4. A victim read has waited 8 cycles for its data bank, or a low-priority line
+   has waited 8 cycles for credits at the head of the cascade buffer.
+   ``dmd_ready`` stays low until the read has been made or the line has left.
+
+Other than through case 4, candidates and fills never hold back a lookup.
 
 Promotions leave in the order of their hits. The normal-priority cascade of a
 promoted line is transferred in the same cycle as the promotion or earlier, and
@@ -714,8 +726,8 @@ must accept both and check that the counters agree with the one taken.
        victim carries the old line.
    * - Victim read against promotion reads
      - At most one bank read happens in a cycle. A victim read that has waited
-       8 cycles goes ahead of the next promotion read. Every cascade carries
-       its own line's data.
+       8 cycles holds ``dmd_ready`` low until it has been made (section 4.3).
+       Every cascade carries its own line's data.
    * - Training against a candidate read of the same filter word
      - The candidate's decision includes the pending change, and the merged
        word is written back once (section 4.1 gives the observable rule).
@@ -931,7 +943,9 @@ no reset and loads only on a request, so a clk_l2 reset during a read can make
 the read fail but cannot tear its value.
 
 An event is counted within 8 clk_l2 cycles of the port transfer or decision
-that shows it. Counters read after the block has been idle for 16 clk_l2 cycles,
+that shows it. Prefetch requests and promotions (counts 5 and 11) are counted
+from a registered copy of their transfer, one cycle later than the other port
+events. Counters read after the block has been idle for 16 clk_l2 cycles,
 with no request or fill outstanding, are exact.
 
 

@@ -19,9 +19,6 @@ ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds about 50,000
 cells and nine SRAM macros. The ports, registers, counters and every rule that
 is visible at them are given in the document "Tours-IPB Ports and Registers".
 
-Figures that depend on runs not yet made are marked **[to be recorded]** with
-the run that fixes them.
-
 
 Design Overview
 ===============
@@ -52,8 +49,8 @@ The table below gives the block's main parameters.
    * - Buffer
      - 8 KiB, 4 ways, 32 sets, 64-byte lines
    * - Outstanding prefetches (``OPT_ENTRIES``)
-     - 24 planned, 16 to 32 allowed, final value **[to be recorded from the
-       first synthesis run]**
+     - 24, kept after synthesis, since the block places at 46,681 cells
+       and routes at about 50,000 (section 11.1)
    * - Filter
      - 4,096 2-bit counters
    * - Cascade credits (``CASC_CREDITS``)
@@ -99,8 +96,9 @@ modules.
      - two-entry 512-bit fill buffer, parity generation, bank write, tag
        update
    * - Promotion and cascade queues
-     - line buffers for promotion (request and grant) and cascade (credits),
-       slot and credit reservation, data-bank arbitration
+     - promotion buffer of 6 lines behind the output register (request and
+       grant), 3 cascade slots for victims, credit claims and slot
+       reservation, data-bank arbitration
    * - APB registers
      - control, threshold, probe rate, commands, status, counter snapshot, and
        the crossing to and from clk_l2
@@ -278,30 +276,43 @@ Each shared resource serves its users in the fixed order of the table below.
    * - Tag read port
      - demand lookup, then allocation
    * - Tag write port of one way
-     - fill, then allocation
+     - fill, then allocation. An allocation also leaves the way whose write
+       port the fill at the head of the fill buffer holds.
    * - Data bank of one way-pair
      - promotion read, fill write, victim read. At most one read happens in a
        cycle across both way-pairs, since each half has one read register.
-       A victim read that has waited 8 cycles goes ahead of the next promotion
-       read.
+       A victim read yields to the way-pair of the fill at the head of the
+       fill buffer, unless that fill waits for this victim read. A victim read
+       that has waited 8 cycles holds ``dmd_ready`` low until it has been
+       made.
    * - Filter port
      - write-back of a pending update that has reached its limit, candidate
        read, other write-backs
    * - Cascade port
      - normal-priority lines ahead of low-priority lines. A low-priority line
-       never takes the last credit, and waiting low-priority lines age.
+       leaves only while the credits in hand, counting one registered at the
+       pin in that cycle, are at least 2 and exceed the claims of rule 2 plus
+       one for a lookup that may be accepted in that cycle. A low-priority line
+       that has waited 8 cycles at the head of the cascade buffer holds
+       ``dmd_ready`` low until it leaves.
 
 The rules below keep the state consistent. What each rule shows at the ports
 is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
 
-1. A promoted line enters the cascade output register in the same cycle as the
-   promotion output register, with its credit reserved for it, so its
-   normal-priority cascade never leaves after its promotion and the L2 holds
-   every line that the L1I holds.
-2. A lookup is accepted only when a promotion slot and a cascade slot with a
-   credit can be reserved for it, counting the lookups in flight, so a hit
-   never waits for buffer space. ``prom_valid`` for a lookup is raised only
-   after its response has been taken.
+1. A promoted line's normal-priority copy enters the cascade output register
+   as soon as a credit is in hand, normally in cycle 5 from the line register.
+   The promotion enters its output register in the same cycle as its copy or
+   later, so the copy never leaves after its promotion and the L2 holds every
+   line that the L1I holds.
+2. A lookup is accepted only when a promotion slot, a response slot and a
+   credit claim can be reserved for it, counting the lookups in flight, so a
+   hit never waits for buffer space. The block has 7 promotion slots (the
+   output register and 6 buffer entries) and 4 response slots. A claim is held
+   until the miss decision or until the copy enters the cascade output
+   register, and may count a credit that is still out at the L2. At most 6
+   claims are held, one for each buffer entry, because a line whose copy waits
+   for a credit cannot enter the promotion output register. ``prom_valid`` for
+   a lookup is raised only after its response has been taken.
 3. A line is pinned from its hit decision or victim choice until its bank read
    and parity check are complete, so it is never chosen as a victim or
    overwritten meanwhile.
@@ -319,7 +330,9 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    written bits, and the per-line flops are sampled in the cycle of the read.
    The victim choice excludes a way that a lookup in flight has matched, and a
    lookup whose way was claimed between its read and its decision answers miss.
-8. A stray fill is accepted, discarded without any write and counted.
+8. A stray fill is accepted, discarded without any write and counted. A fill
+   is stray unless its entry is waiting at the fill's transfer and is still
+   waiting when the fill is handled.
 9. A candidate that finds the allocation queue full, or every way of its set
    pending or pinned, is dropped and counted. Only candidates that reach the
    queue head read the filter.
@@ -413,12 +426,14 @@ return back to back while demand hits stream to the other way-pair.
 A promotion every cycle needs a normal-priority cascade every cycle. A credit
 spent in cycle t comes back in cycle t + 4 at the latest, is registered at the
 pin in t + 5, and can be spent again in t + 6, so at most 6 credits are away at
-once and 8 credits cover the loop. The reservation of rule 2 in section 5
-therefore counts a credit that is away as coming back within that loop. If a
-credit were held from the lookup's acceptance until it came back, about 12
-cycles, 8 credits would carry only 0.67 promotions per cycle. In the same way,
-a hit holds a promotion slot from its acceptance to its transfer in cycle 6, so
-the promotion queue needs at least 7 line slots for one promotion per cycle.
+once and 8 credits cover the loop. The claim of rule 2 in section 5 therefore
+counts a credit that is away as coming back within that loop, and ends when
+the copy enters the cascade output register in cycle 5, so about 5 claims are
+held at one lookup per cycle, within the limit of 6. If a credit were held from
+the lookup's acceptance until it came back, about 12 cycles, 8 credits would
+carry only 0.67 promotions per cycle. In the same way, a hit holds a promotion
+slot from its acceptance to its transfer in cycle 6, so the block has 7
+promotion slots for one promotion per cycle.
 
 Figures
 -------
@@ -502,7 +517,10 @@ Each reset pin is synchronized into its own domain by two plain scan flops.
 Every flop, the synchronizers included, is a scan flop with a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. The synchronized
 clk_l2 reset is part of the enable of the root gate and of every local gate,
-so a reset reaches the gated branch even when the gates were closed.
+so a reset reaches the gated branch even when the gates were closed. The ready
+outputs ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are flops, and each
+takes the reset of the next cycle from the first synchronizer flop, so the
+ports still close in the first cycle of the synchronized reset.
 
 A reset of clk_l2 alone clears lines, table, queues, pipelines and counters,
 restores the credits, and starts the filter sweep. The APB registers keep their
@@ -648,13 +666,19 @@ uses.
      - 30,592
      - 214.2
      - 142.8
-   * - **[to be recorded from the first synthesis run]**
-     -
-     -
-     -
+   * - 6,711 (synthesis of the floorplan run)
+     - 28,531
+     - 206.9
+     - 137.9
 
-The hold buffers beside the macros and a buffer at every port, about 5,000
-cells together, count in the placed size.
+The floorplan run rounds the core to whole rows and sites, 207.36 by 138.24 um
+(512 rows of 3,840 sites) inside a die of 213.84 by 142.56 um, which gives a
+utilization of 47.8%. The netlist of that run has 40,940 standard cells, the
+placed block 46,681 (run record "Edge-Fed Grid Analysis at Floorplan"), and
+the routed block of the run recorded in "Hold Repair After the Clock Tree
+Step" 50,599, of which 3,391 are hold cells and 1,839 port buffers. The hold
+buffers beside the macros and a buffer at every port count in the placed size,
+and the block stays near 50,000 cells with ``OPT_ENTRIES`` at 24.
 
 Macro placement
 ---------------
@@ -734,11 +758,21 @@ alone. The integration notes give the current of each strap. Macro grids join
 the macros' M4 pins to M5.
 
 The data row is farthest from both fed edges and carries most of the macro
-power, so the M5 straps are wider over it. An edge-fed estimate at a 15% share
-and 0.63 V gave about 2.5% drop from the macros and 10 mW of cells, so the
-share is expected near 20% on M7. The share and the M5 strap width are derived
-from the grid analysis of the floorplan run, written into the floorplan script
-and held by CI.
+power, so the M5 straps are wider over it. The current reaches the middle of
+the block on the vertical layers alone, so the drop falls with the conductance
+of the M7 straps and of the M5 straps between the data row and the fed edges.
+M6 runs east to west and only joins them, but its straps also join the macros'
+M5 grids to M7, so its share cannot be given back.
+
+The edge-fed grid analysis of the floorplan run (run record "Edge-Fed Grid
+Analysis at Floorplan") set the grid of the table below, at 0.63 V with the
+macro power of section 13 and 15.0 mW of standard cells. The cell power is an
+estimate from default activity, so the drops are estimates. The first grid,
+with M7 at 20% and core M5 straps of 0.12 um, dropped 21.7 mV (3.45%) on VDD.
+The chosen grid drops 14.3 mV (2.27%) on VDD and 13.5 mV (2.14%) on VSS, and
+meets the limit up to about 19.5 mW of cells. The shares are written into the
+floorplan script, which rounds each pitch to an even number of tracks, and CI
+reads 15.3% on M6 and 29.6% on M7.
 
 .. list-table::
    :header-rows: 1
@@ -747,9 +781,13 @@ and held by CI.
    * - Grid figure
      - Value
    * - M6 and M7 strap share
-     - **[to be recorded from the floorplan run]**
+     - 15% and 30% (pair pitch 9.088 and 4.608 um)
+   * - M6 and M7 strap width
+     - 0.544 um
+   * - M5 strap width in the core
+     - 0.216 um
    * - M5 strap width over the data row
-     - **[to be recorded from the floorplan run]**
+     - 0.504 um
 
 
 Power
