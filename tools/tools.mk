@@ -21,7 +21,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/tours_ipb.synth.v
 # ------------------------------------------------------------------------------
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(wildcard rtl/*.sv) $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
+$(eval $(call content_stamp,synth,tools/synth.tcl constraints/func.sdc $(sort $(wildcard rtl/*.sv))))
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -47,3 +49,20 @@ check-tools:
 	@status=0; for tool in $(GATESYN) $(EQCHECK) $(POPPY) laypnr; do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; status=1; }; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Simulation runs of the project's own checks
+# ------------------------------------------------------------------------------
+# SIM_NETLIST empty runs the RTL where the script allows it
+SIM_NETLIST ?=
+SIM_OUT     ?= build/checks
+
+.PHONY: sim-four-state sim-scan-shift sim-activity
+sim-four-state:
+	tools/sim_four_state.sh $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST)) --out $(SIM_OUT)/four_state$(if $(SIM_NETLIST),_netlist)
+
+sim-scan-shift:
+	tools/sim_scan_shift.sh --netlist $(SIM_NETLIST) --out $(SIM_OUT)/scan_shift
+
+sim-activity:
+	tools/sim_activity.sh --netlist $(SIM_NETLIST) --out $(SIM_OUT)/activity
