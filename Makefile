@@ -13,7 +13,22 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tours_ipb.toml
 
 .DEFAULT_GOAL := place
-.PHONY: place ci signoff checks platform check-stack
+.PHONY: place ci signoff checks checks-cases platform check-stack FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so that a checkout or a touch redoes nothing.
+STAMP_DIR = build/stamps
+
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Platform: M1 to M7 stack derived from the installed kit
@@ -23,7 +38,9 @@ PLATFORM_TECH = $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
 
 platform: $(PLATFORM_TECH)
 
-$(PLATFORM_TECH): setup/derive_platform.tcl
+$(eval $(call content_stamp,platform,setup/derive_platform.tcl))
+
+$(PLATFORM_TECH): $(STAMP_DIR)/platform.sha
 	tclsh setup/derive_platform.tcl $(PLATFORM_OUT)
 
 # The stack check passes on the derived LEF and fails on one with M8
@@ -51,3 +68,38 @@ ci: check-tools check-stack
 	$(MAKE) pnr-place pnr-check
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_RESULTS)/3_5_place_dp.v EQUIV_STAGES=
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Project's own checks on the final layout
+# ------------------------------------------------------------------------------
+# Each check prints one PASS or FAIL line with its figure. Every check runs,
+# and the target fails at the end if any of them failed.
+FINAL_DEF     = build/pnr/6_final.def
+FINAL_GDS     = build/pnr/6_final.gds
+FINAL_NETLIST = build/pnr/6_final.v
+FINAL_SPEF    = build/views/tours_ipb_slow.spef
+CHECK_LOG     = build/checks/summary.txt
+
+define run_check
+	@echo "== $(1)"; ( $(2) ) 2>&1 | tee build/checks/$(1).log | tail -3; \
+	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "PASS $(1)" >> $(CHECK_LOG); else echo "FAIL $(1)" >> $(CHECK_LOG); fi
+endef
+
+checks:
+	mkdir -p build/checks
+	rm -f $(CHECK_LOG)
+	$(call run_check,floorplan,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --floorplan $(PNR_RESULTS)/2_4_floorplan_pdn.def --netlist $(FINAL_NETLIST) --platform $(PNR_PLATFORM))
+	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
+	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
+	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))
+	$(call run_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(FINAL_NETLIST))
+	$(call run_check,idle_power,$(MAKE) -s sim-activity SIM_NETLIST=$(FINAL_NETLIST) && NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc IDLE_VCD=build/checks/activity/idle.vcd WORKLOAD_VCD=build/checks/activity/workload.vcd sta -no_init -no_splash -exit checks/idle_power.tcl)
+	@cat $(CHECK_LOG); ! grep -q '^FAIL' $(CHECK_LOG)
+
+# ------------------------------------------------------------------------------
+# Sign-off: every stage from a clean checkout to GDS, then the command and the
+# project's own checks
+# ------------------------------------------------------------------------------
+signoff: pnr-final views
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) checks

@@ -72,7 +72,7 @@ repair_timing_helper -setup
 
 # On extracted wires only real hold misses are mended, with the hold cells
 # freed as in the clock tree step. A margin just under zero stops the repair
-# from padding the ends that meet hold narrowly: at 2 ps it added 1,097 cells
+# from padding the ends that meet hold narrowly. At 2 ps it added 1,097 cells
 # to a block that had no miss.
 set ::env(HOLD_SLACK_MARGIN) -0.1
 unset_dont_use [get_lib_cells */HB*]

@@ -66,10 +66,10 @@ proc is_register {inst} {
     return 1
 }
 
-# Nets of the tree below a net, through buffers and pairs of inverters, that
-# clock registers
-proc tree_leaves {net {inverted 0}} {
-    set leaves {}
+# Nets of the tree below a net, through buffers and pairs of inverters, each
+# as {net leaf}, where a leaf clocks registers
+proc tree_nets {net {inverted 0}} {
+    set nets {}
     set registers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -78,60 +78,138 @@ proc tree_leaves {net {inverted 0}} {
         if {$kind in {buffer inverter}} {
             set next [output_net $inst]
             if {$next ne "NULL"} {
-                lappend leaves {*}[tree_leaves $next [expr {$inverted ^ ($kind eq "inverter")}]]
+                lappend nets {*}[tree_nets $next [expr {$inverted ^ ($kind eq "inverter")}]]
             }
         } elseif {[is_register $inst]} {
             incr registers
         }
     }
-    if {$registers && !$inverted} {
-        lappend leaves $net
+    if {!$inverted} {
+        lappend nets [list $net [expr {$registers > 0}]]
     }
-    return $leaves
+    return $nets
 }
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc slow_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "post_cts.tcl: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on the tree
+# ------------------------------------------------------------------------------
+# Port delays count from the mean clock arrival, which the SDC reads from the
+# tree only once it is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+set arrivals [dict get [::clock_arrival::sinks clk_l2] slow]
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pins, copied from the
-# nearest leaf buffer and fed from the same net. The macro is then clocked with
-# the registers around it, or a little earlier, which helps hold at its inputs.
+# Each macro gets a buffer of its own beside its clock pins, of the size of the
+# nearest leaf buffer, so that it is clocked 20 ps ahead of the registers'
+# mean. Setup into the macros has far more slack than hold, and their read
+# paths gain what their inputs lose. The buffer is fed from the net of the
+# tree, within 60 um of the pins, whose arrival fits best. A first guess takes
+# one leaf stage for the buffer and its wire, and up to three passes correct
+# by what the one before missed.
+set early_by    20.0
+set feed_reach  [expr {60.0 * $dbu}]
+set macro_aim   [expr {$mean_arrival - $early_by}]
+
+proc best_feed {nets x y reach target} {
+    set best NULL
+    set best_miss inf
+    foreach entry $nets {
+        set net [lindex $entry 0]
+        set driver [driver_of $net]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+        set miss [expr {abs([slow_arrival [sta_pin $driver]] - $target)}]
+        if {$miss < $best_miss} {
+            set best $net
+            set best_miss $miss
+        }
+    }
+    return $best
+}
+
 set by_macro [dict create]
 foreach entry $::macro_clock_pins {
     dict lappend by_macro [[[lindex $entry 0] getInst] getName] $entry
 }
 
+set macro_buffers [dict create]
 dict for {macro entries} $by_macro {
     lassign [lindex $entries 0] iterm net_name
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set nets [tree_nets [$block findNet $net_name]]
 
     set nearest NULL
-    set nearest_distance 1e12
-    foreach leaf [tree_leaves [$block findNet $net_name]] {
-        lassign [[driver_of $leaf] getAvgXY] found x y
+    set nearest_distance inf
+    foreach entry $nets {
+        lassign $entry net leaf
+        lassign [[driver_of $net] getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
+        if {$leaf && $distance < $nearest_distance} {
+            set nearest $net
             set nearest_distance $distance
         }
     }
     if {$nearest eq "NULL"} {
         error "post_cts.tcl: no leaf of $net_name for $macro"
     }
-
     set leaf_buffer [[driver_of $nearest] getInst]
-    set feed [input_net $leaf_buffer]
+    set leaf_stage [expr {[slow_arrival [sta_pin [driver_of $nearest]]]
+                          - [slow_arrival [sta_pin [driver_of [input_net $leaf_buffer]]]]}]
+    set feed [best_feed $nets $pin_x $pin_y $feed_reach [expr {$macro_aim - $leaf_stage}]]
+    if {$feed eq "NULL"} {
+        set feed [input_net $leaf_buffer]
+    }
+
     set pins {}
     foreach entry $entries {
         set macro_pin [lindex $entry 0]
         $macro_pin connect $feed
         lappend pins [sta_pin $macro_pin]
     }
-    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
+    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name macro_clock -net_name macro_clock
-    puts [format "Macro clock: %s on %s through a %s" $macro [$feed getName] \
-        [[$leaf_buffer getMaster] getName]]
+        -buffer_name macro_clock -net_name macro_clock]
+    dict set macro_buffers $macro [list [$block findInst [get_full_name $buffer]] $nets $pin_x $pin_y]
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    dict for {macro entries} $by_macro {
+        lassign [dict get $macro_buffers $macro] buffer nets pin_x pin_y
+        set miss [expr {[slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]] - $macro_aim}]
+        if {abs($miss) < 10.0} continue
+        set feed_pin [sta_pin [driver_of [input_net $buffer]]]
+        set feed [best_feed $nets $pin_x $pin_y $feed_reach [expr {[slow_arrival $feed_pin] - $miss}]]
+        if {$feed eq "NULL" || $feed eq [input_net $buffer]} continue
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $feed
+            }
+        }
+    }
+}
+
+estimate_parasitics -placement
+dict for {macro entries} $by_macro {
+    set arrival [slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]]
+    puts [format "Macro clock: %s at %.1f ps, %+.1f ps from the registers' mean" \
+        $macro $arrival [expr {$arrival - $mean_arrival}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -309,12 +387,7 @@ puts "Scan order: $removed_total buffers of old links removed"
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Port delays count from the mean clock arrival, which the SDC reads from the
-# tree only once it is marked as built.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
-
 repair_timing_helper -setup
 
 # The hold cells (HB) fall under the platform's bar on small cells. They give

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment M6 0.20
 # ------------------------------------------------------------------------------
 # Hold margin
 # ------------------------------------------------------------------------------
-# The clock tree step left 10 ps in hand. On global routes only real misses are
-# mended: a margin just under zero stops the repair from padding every end that
-# meets hold narrowly, which added over 1,000 cells at 5 ps.
+# The clock tree step left 10 ps in hand, so on global routes only real misses
+# are mended. A margin just under zero stops the repair from padding every end
+# that meets hold narrowly, which added over 1,000 cells at 5 ps.
 set ::env(HOLD_SLACK_MARGIN) -1

@@ -31,9 +31,9 @@ read_db $::env(VIEW_ODB)
 # port's driver into every arc, so the level above would read hold from this
 # block about 25 ps better than flat timing does.
 set sdc_files [dict create func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE)]
-set source [open [dict get $sdc_files $mode]]
-set text [read $source]
-close $source
+set channel [open [dict get $sdc_files $mode]]
+set text [read $channel]
+close $channel
 set undriven [file join $out_dir ${mode}_undriven.sdc]
 set target [open $undriven w]
 foreach line [split $text \n] {
