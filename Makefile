@@ -66,6 +66,7 @@ ci: check-tools check-stack
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 	$(MAKE) pnr-place pnr-check
+	$(MAKE) pnr-placed-netlist
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_RESULTS)/3_5_place_dp.v EQUIV_STAGES=
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
