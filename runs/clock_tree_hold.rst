@@ -150,12 +150,18 @@ After the round it passed, with the figures in the table below.
      - 2,222
 
 The flow's own extraction gave hold about 4 ps better than sign-off on the same
-layout, so the ECO round is run on sign-off's parasitics.
+layout, so the ECO round is run on sign-off's parasitics. Sign-off's clock
+check also passed on the current run. Its port registers lie at most 25.6 ps
+from the mean arrival at the slow corner, against its limit of 58.8 ps and the
+plan's 30 ps for the free and gated branches.
 
 Open Points
 ===========
 
 A walk that kept every leaf together gave 1,482 hold cells but made the chains
 2.6 times as long, which cost 188 ps of setup on the flops whose QN feeds a
-long link. That walk was not kept. A clock tree step with a margin just under
-zero, which would leave the remaining misses to the ECO round, was not tried.
+long link. That walk was not kept. A tree of LVT buffers cut the insertion
+delay from 304 to 323 ps down to 227 to 246 ps, but needed 2,355 hold cells
+against 2,214 and leaks more, so the tree keeps the cells that the tree
+builder picks. A clock tree step with a margin just under zero, which would
+leave the remaining misses to the ECO round, was not tried.
