@@ -64,7 +64,7 @@ PLACED_DEF = $(PNR_RESULTS)/3_5_place_dp.def
 
 ci: check-tools check-stack
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 	$(MAKE) pnr-place pnr-check
 	$(MAKE) pnr-placed-netlist
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_RESULTS)/3_5_place_dp.v EQUIV_STAGES=
@@ -74,7 +74,8 @@ ci: check-tools check-stack
 # Project's own checks on the final layout
 # ------------------------------------------------------------------------------
 # Each check prints one PASS or FAIL line with its figure. Every check runs,
-# and the target fails at the end if any of them failed.
+# and the target fails at the end if any of them failed. The floorplan check
+# reads the placed design, since hold cells fill the keep-outs after it.
 FINAL_DEF     = build/pnr/6_final.def
 FINAL_GDS     = build/pnr/6_final.gds
 FINAL_NETLIST = build/pnr/6_final.v
@@ -89,7 +90,7 @@ endef
 checks:
 	mkdir -p build/checks
 	rm -f $(CHECK_LOG)
-	$(call run_check,floorplan,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --floorplan $(PNR_RESULTS)/2_4_floorplan_pdn.def --netlist $(FINAL_NETLIST) --platform $(PNR_PLATFORM))
+	$(call run_check,floorplan,$(MAKE) -s pnr-check)
 	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
 	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
 	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))
