@@ -69,6 +69,7 @@ ci: check-tools check-stack
 	$(MAKE) pnr-placed-netlist
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_RESULTS)/3_5_place_dp.v EQUIV_STAGES=
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid -D stage=results/asap7/tours_ipb/base/3_5_place_dp --out build/signoff/placed
 
 # ------------------------------------------------------------------------------
 # Project's own checks on the final layout

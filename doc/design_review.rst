@@ -117,22 +117,25 @@ testbench run (``+test=...``) or project run that covers it.
      - A promotion read and a victim read in one cycle collide in the single
        read register of a half-line.
      - medium
-     - At most one bank read a cycle, and a victim that has waited 8 cycles
-       goes first.
+     - At most one bank read a cycle. A victim read that has waited 8 cycles
+       holds ``dmd_ready`` low until it has its bank slot, so that no hit
+       misses its 6-cycle bound.
      - ``+test=races``
    * - R16
      - With ``prom_grant`` low, hits beyond the promotion slots lose their line
        after answering hit.
      - medium
-     - A lookup is accepted only with a promotion slot and a cascade slot with
-       a credit reserved.
+     - A lookup is accepted only with one of 7 promotion slots and a credit
+       claim, counting the lookups in flight. A claim may name a credit still
+       out at the L2, since every credit returns within the 4-cycle loop.
      - ``+test=backpressure``
    * - R17
      - The cascade copy reaches ``casc_valid`` a cycle after the promotion,
        breaking either inclusion order or the 6-cycle limit.
      - medium
-     - The promoted line enters both output registers in the same cycle, its
-       credit reserved at the hit.
+     - The promoted line's copy enters the cascade register as soon as a
+       credit is in hand, normally in cycle 5, and the promotion never leaves
+       before it. The credit is claimed at the lookup's acceptance.
      - ``+test=workload``
    * - R18
      - A demand for a line whose candidate is still in the pipeline misses,
@@ -242,3 +245,29 @@ testbench run (``+test=...``) or project run that covers it.
      - medium
      - Each port data register is gated by its own valid.
      - idle-power script, ``+test=idle``
+
+The credit claims that replaced the reservation of a credit in hand (rule 2 of
+the specification) changed the architecture, so they had the same review.
+Its one finding is given below. Six further cases, among them credits returned
+exactly in the fourth cycle while victims and hits stream, a long grant stall,
+credits withheld for 2,000 cycles, a clk_l2 reset with claims held and a late
+credit return, were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With credits withheld, a hit whose line fails parity released its
+       credit claim on arrival while the buffer head still waited for a
+       credit. One more lookup was then accepted, its line overwrote the
+       head, and a lookup that had answered hit was never promoted.
+     - high
+     - A line that fails parity keeps its claim until it enters the
+       promotion port.
+     - ``+test=parity``

@@ -550,7 +550,8 @@ Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
 1. At least 7 lookups are in flight, which hold every promotion slot.
 2. At least 4 lookups wait for the transfer of their response.
 3. At least 6 lookups in flight hold a credit claim. A hit holds its claim until
-   its normal-priority cascade is transferred or cancelled.
+   its normal-priority cascade enters the cascade output register, or, when
+   its line fails parity, until the line enters the promotion output register.
 4. A victim read has waited 8 cycles for its data bank, or a low-priority line
    has waited 8 cycles for credits at the head of the cascade buffer.
    ``dmd_ready`` stays low until the read has been made or the line has left.

@@ -312,7 +312,9 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    hit never waits for buffer space. The block has 7 promotion slots (the
    output register and 6 buffer entries) and 4 response slots. A claim is held
    until the miss decision or until the copy enters the cascade output
-   register, and may count a credit that is still out at the L2. At most 6
+   register, and may count a credit that is still out at the L2. A line that
+   fails its parity check has no copy and keeps its claim until it enters the
+   promotion output register. At most 6
    claims are held, one for each buffer entry, because a line whose copy waits
    for a credit cannot enter the promotion output register. ``prom_valid`` for
    a lookup is raised only after its response has been taken.

@@ -104,6 +104,48 @@ floorplan and scan targets on the placed design, no shape above M7, SLVT at
 mode, the flush of all eight chains, and idle power at 6.7% of the workload's
 at SS and 2.4% at TT.
 
+Cells by Class
+==============
+
+The table below counts the cells of the placed and the final layout by class,
+taps, fill and decap left out. Hold cells and port buffers, which the plan
+put at about 5,000 together, came to 6,682 in the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - After placement
+     - Final
+   * - Flops (scan)
+     - 14,164
+     - 14,164
+   * - Clock gates
+     - 215
+     - 215
+   * - Clock tree buffers
+     - 0
+     - 666
+   * - Hold cells and hold buffers
+     - 0
+     - 4,858
+   * - Port buffers
+     - 1,881
+     - 1,824
+   * - Other buffers and inverters
+     - 12,729
+     - 12,287
+   * - Other logic
+     - 22,001
+     - 22,273
+   * - Macros
+     - 9
+     - 9
+   * - Total
+     - 50,999
+     - 56,296
+
 Left Unchecked
 ==============
 
