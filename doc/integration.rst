@@ -254,12 +254,11 @@ on-chip variation allowance of 5% of the period and the external delay, as
 "Tours-IPB Specification", Timing Budget, derives it. Hold is checked with an
 uncertainty of 8 ps at the slow and fast corners.
 
-On the routed block of the run recorded in "Hold Repair After the Clock Tree
-Step", from which the views of section 6 were written, and with sign-off
-parasitics, the mean clk_l2 arrival at the registers is 289.4 ps at
-the slow corner and 161.4 ps at the fast corner. The port registers lie within
--11.8 to +23.9 ps of that mean at the slow corner and -15.0 to +7.1 ps at the
-fast corner. The Liberty models carry this insertion delay in their arcs.
+On the routed block of the run recorded in ``runs/signoff.csv`` (commit
+``2c3e8ab``), from which the views of section 6 were written, and with
+sign-off parasitics, the mean clk_l2 arrival at the registers is 269.0 ps at
+the slow corner and 150.3 ps at the fast corner. The port registers lie within
+23.8 ps of that mean. The Liberty models carry this insertion delay in their arcs.
 
 
 Scan
@@ -285,8 +284,8 @@ Each link joins the QN output of a flop to the SI input of the next, so every
 flop inverts the bit that it passes on, and inverters added by timing repair
 on some links add to the count. A chain's output is the complement of its
 input when the number of inversions along it is odd. The table below gives
-each chain as traced from the hand-off netlist. The same lengths and the same
-parity of inversions were traced from the netlist of the latest layout run.
+each chain as traced from the netlist of the final layout (commit ``2c3e8ab``)
+by ``checks/scan_chains.py``.
 
 .. list-table::
    :header-rows: 1
@@ -299,54 +298,54 @@ parity of inversions were traced from the netlist of the latest layout run.
      - ``scan_out`` after the chain's length in shift cycles
    * - 0
      - clk_l2
-     - 1,825
-     - 1,827
+     - 2,011
+     - 2,019
      - complement of the bit shifted in
    * - 1
      - clk_l2
-     - 1,825
-     - 1,825
-     - complement
+     - 2,011
+     - 2,013
+     - complement of the bit shifted in
    * - 2
      - clk_l2
-     - 1,825
-     - 1,827
-     - complement
+     - 2,012
+     - 2,016
+     - same as the bit shifted in
    * - 3
      - clk_l2
-     - 1,826
-     - 1,828
-     - same as the bit shifted in
+     - 2,011
+     - 2,019
+     - complement of the bit shifted in
    * - 4
      - clk_l2
-     - 1,825
-     - 1,829
-     - complement
+     - 2,012
+     - 2,032
+     - same as the bit shifted in
    * - 5
      - clk_l2
-     - 1,825
-     - 1,831
-     - complement
+     - 2,011
+     - 2,023
+     - complement of the bit shifted in
    * - 6
      - clk_l2
-     - 1,826
-     - 1,832
-     - same
+     - 2,012
+     - 2,042
+     - same as the bit shifted in
    * - 7
      - pclk
      - 84
      - 84
-     - same
+     - same as the bit shifted in
 
-The chains hold 12,861 flops and 50.2 mm of links. Chain ``i`` runs from
+The chains hold 14,164 flops. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 Scan enable
 -----------
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of the
-clock gates through a tree of 679 buffers and inverters, at most 11 deep,
-behind the buffers at the pin. The stitch builds the tree with a
+clock gates through a tree of buffers behind the buffers at the pin. The
+stitch builds the tree with a
 buffer for each run of 24 flops along a chain and a buffer for each 24 of
 those, and timing repair has sized and split it since. ``scan_en`` and
 ``scan_mode`` are timed at 40% of the shift period (4 ns), and the chip's
@@ -773,32 +772,20 @@ register next to its pin.
 Open Items
 ==========
 
-The items below are open at the time of writing. The sign-off run completes
-this list.
+The items below are open after the sign-off run recorded in
+``runs/signoff.csv``.
 
-1. The routed block and its views were made from a netlist synthesized before
-   the last RTL changes (the credit claims, 7 promotion slots, aging of
-   low-priority lines, registered counting of port events and ready outputs
-   from flops). Synthesis, layout and views must be run again from the final
-   RTL.
-2. The routed block carries the grid of the floorplan before the grid analysis,
-   with M7 at a 20% share (pair pitch 7.040 um, 29 VDD and 30 VSS straps), and
-   its LEF abstract shows those straps. The floorplan script now builds the
-   30% grid of section 5. The strap currents of section 5 belong to the 30%
-   grid, and none were computed for the 20% grid.
-3. The views were written before the last run of the clock tree to final
-   stages, so they do not match the database that sign-off judges until
-   ``make views`` is run again.
-4. The strap currents rest on standard-cell power from default activity.
-   Sign-off's IR check on the workload activity settles the drop and the
-   currents.
-5. Sign-off's slack check on the latest layout reported one hold miss at the
-   fast corner in both modes, 0.17 ps on ``fill_data[235]``. The structure
-   check of the running sign-off reported 8 unread inputs that are not listed
-   as allowed, ``cand_paddr[4:0]`` among them, and an allowance for
-   ``apb_paddr`` that matches no finding. The interface ignores
-   ``cand_paddr[5:0]``.
-6. No capture mode is constrained, so capture cycles with ``scan_mode`` = 1
+1. The strap currents of section 5 come from the grid estimate at 15 mW of
+   standard-cell power. Sign-off's power check on the workload run gave
+   20.7 mW in all, 15.3 mW of it in the macros at the specification's figures,
+   so the cells drew about 5.4 mW and the table overstates the currents.
+2. No capture mode is constrained, so capture cycles with ``scan_mode`` = 1
    and ``scan_en`` = 0 are not timed.
-7. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
-   vias of the GDS to the cells' pins and takes the macros as their LEF pins.
+3. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
+   vias of the GDS to the cells' pins and takes the macros as their LEF pins,
+   and its DRC deck runs on a sample of the die's windows.
+4. The macros have typical timing views only, so every path through them is
+   an estimate.
+5. The latency bound of 6 cycles from lookup to promotion holds only while the
+   L2 returns each credit within 4 cycles of taking a line. A later return
+   delays promotions but loses none.

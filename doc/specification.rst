@@ -19,8 +19,9 @@ ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds about 50,000
 cells and nine SRAM macros. The ports, registers, counters and every rule that
 is visible at them are given in the document "Tours-IPB Ports and Registers".
 
-The RTL is frozen at commit ``32694cf``. A later change to it needs a reason
-from a sign-off report, a review or a failing test.
+The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
+from a sign-off report, a review or a failing test. It has changed once since,
+in commit ``2c3e8ab``, for finding C1 of "Tours-IPB Design Review".
 
 
 Design Overview

@@ -56,12 +56,21 @@ macros.
    * - first full pass
      - ``32694cf``
      - GDS, sign-off
-     - +49.1
+     - +65.2 (sign-off)
      - 0
-     - FULL_PASS_HOLD
+     - +3.1 (sign-off)
      - 9 edges
      - 0
-     - 9,493, 56,296
+     - 9,388, 56,287
+   * - recorded pass
+     - ``2c3e8ab``
+     - GDS, sign-off
+     - +48.9 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 150 edges
+     - 0
+     - 9,404, 56,686
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -75,5 +84,6 @@ Record                             Subject
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 =================================  ==============================================
 
-``signoff.csv`` holds the figures that sign-off recorded for the first full
-pass, against which its ``record`` check compares later runs.
+``signoff.csv`` holds the figures that sign-off recorded for the recorded
+pass, which ended in SIGNOFF PASS, and against which its ``record`` check
+compares later runs.

@@ -146,6 +146,17 @@ put at about 5,000 together, came to 6,682 in the final layout.
      - 50,999
      - 56,296
 
+Recorded Pass
+=============
+
+Finding C1 of the review of the credit claims changed the promotion queue
+(``2c3e8ab``). The block was built again from that RTL and the whole
+configuration was run with ``--record``, which wrote ``runs/signoff.csv``. It
+ended in SIGNOFF PASS, with setup slack +48.9 ps at SS, hold slack +2.6 ps at
+FF, port registers within 23.8 ps of the mean arrival and an IR drop of 1.96%.
+The project's own checks passed on it, with idle power at 5.9% of the
+workload's at SS and 2.3% at TT and SLVT at 4.0% of the cells.
+
 Left Unchecked
 ==============
 
