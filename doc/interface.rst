@@ -170,6 +170,27 @@ must be ignored while their valid is low.
      - S
      -
      - line data
+   * - ``fill_inv_valid``
+     - in
+     - 1
+     - clk_l2
+     - S
+     -
+     - line invalidation requested by the L2
+   * - ``fill_inv_ready``
+     - out
+     - 1
+     - clk_l2
+     - S
+     - 0
+     - line invalidation complete (section 4.7)
+   * - ``fill_inv_paddr``
+     - in
+     - 45:6
+     - clk_l2
+     - S
+     -
+     - line address of the invalidation
    * - ``dmd_valid``
      - in
      - 1
@@ -375,11 +396,13 @@ Valid and ready
 ---------------
 
 The candidate, prefetch request, fill, demand lookup and response interfaces
-(``cand_``, ``preq_``, ``fill_``, ``dmd_`` and ``dmd_rsp_``) use valid and
-ready. A sender that raises valid must hold it, and keep the payload unchanged,
+(``cand_``, ``preq_``, ``fill_``, ``fill_inv_``, ``dmd_`` and ``dmd_rsp_``) use
+valid and ready. A sender that raises valid must hold it, and keep the payload unchanged,
 until the transfer. The block keeps this rule on ``preq_`` and ``dmd_rsp_``, and
-the testbench must keep it on ``cand_``, ``fill_`` and ``dmd_``. A receiver may
-raise ready while valid is low.
+the testbench must keep it on ``cand_``, ``fill_``, ``fill_inv_`` and ``dmd_``. A
+receiver may raise ready while valid is low. On ``fill_inv_`` the block raises
+ready only once the invalidation is complete, so the transfer is its
+acknowledgement (section 4.7).
 
 Promotion
 ---------
@@ -433,8 +456,11 @@ follows, and the testbench must model them so.
    credit for a request or cascade made before it.
 6. ``scan_en`` and ``scan_mode`` are 0 in functional mode, and both resets are
    asserted when the block leaves shift mode.
-7. Software issues ``INVALIDATE_ALL`` after modifying code, because the buffer
-   is not covered by the L2's inclusion of the L1I.
+7. The L2 sends a line invalidation on ``fill_inv_``, and waits for its
+   transfer, before it completes a store to a line or gives another cache
+   ownership of it, for every line that it has returned to the block by a fill.
+   The buffer is not covered by the L2's inclusion of the L1I, so nothing else
+   tells it of a store. ``INVALIDATE_ALL`` stays for software.
 
 
 Operation
@@ -507,7 +533,8 @@ follows.
 
 * Waiting entry, not marked. The fill is installed. The line becomes valid and
   unreferenced with the fill's data, and the entry is freed.
-* Waiting entry, marked by a demand lookup or by ``INVALIDATE_ALL``. The fill is
+* Waiting entry, marked by a demand lookup, a line invalidation or
+  ``INVALIDATE_ALL``. The fill is
   discarded without any write to the banks or tags, the way that was pending
   for it becomes invalid, and the entry is freed.
 * Any other id, either ``OPT_ENTRIES`` or more, or an entry that is not waiting
@@ -517,7 +544,8 @@ follows.
 
 A freed entry can be claimed again from the next cycle, so an id is never
 reused before its fill has been transferred. ``fill_ready`` falls only while
-both entries of the two-entry fill buffer wait for their data bank. It never
+both entries of the two-entry fill buffer wait for their data bank, or while a
+line invalidation is in progress (section 4.7). It never
 depends on ``fill_id``, ``casc_credit`` or ``preq_ready``.
 
 Demand lookups, promotions and cascades
@@ -555,8 +583,10 @@ Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
 4. A victim read has waited 8 cycles for its data bank, or a low-priority line
    has waited 8 cycles for credits at the head of the cascade buffer.
    ``dmd_ready`` stays low until the read has been made or the line has left.
+5. A line invalidation is in progress (section 4.7).
 
-Other than through case 4, candidates and fills never hold back a lookup.
+Other than through cases 4 and 5, candidates, fills and invalidations never
+hold back a lookup.
 
 Promotions leave in the order of their hits. The normal-priority cascade of a
 promoted line is transferred in the same cycle as the promotion or earlier, and
@@ -628,6 +658,42 @@ Every lookup accepted after ``STATUS.CFG_PENDING`` has returned to 0 misses,
 unless its line was installed from a prefetch request transferred after that.
 A line requested between the write and that point may or may not be
 invalidated.
+
+
+Line invalidation
+-----------------
+
+The L2 removes a line from the buffer with a line invalidation. It raises
+``fill_inv_valid`` with the line address on ``fill_inv_paddr`` and holds both
+until the transfer. The block handles one invalidation at a time and raises
+``fill_inv_ready`` for one cycle when the invalidation is complete, at most 24
+cycles after it first sees ``fill_inv_valid``, whatever ``prom_grant`` and
+``casc_credit`` do. While an invalidation is in progress the block holds
+``dmd_ready`` and ``fill_ready`` low and starts no allocation, so that the
+lookups, bank reads and fills already in flight finish first.
+
+Let cycle t be the cycle of the transfer. The results are these.
+
+1. A line that is valid in the buffer becomes invalid, without a cascade or
+   training.
+2. An outstanding entry for the line is marked, so that its fill is discarded
+   and counted as a discarded fill. The counter does not train.
+3. A promoted line whose normal-priority cascade has not been transferred by
+   cycle t is promoted with ``prom_err`` = 1, and the cascade is cancelled
+   without spending a credit. A promotion whose cascade was transferred before
+   cycle t is transferred unchanged, and assumption 3 of section 3.5 covers it.
+4. An unreferenced victim with the line's address that has not been
+   transferred by cycle t is discarded without a cascade. Its training down
+   still counts.
+5. Candidates for the line go on as usual. A prefetch request made after
+   cycle t fetches the line again.
+
+So after cycle t no cascade of the old line is transferred at either
+priority, no promotion of it with ``prom_err`` = 0 is transferred unless its
+cascade left first, and every lookup of the line misses until the line is
+installed from a prefetch request transferred after cycle t. An invalidation
+of a line that the buffer does not hold changes nothing but the time it takes.
+Each invalidation is counted (counter 19).
 
 
 Latency, throughput and order
@@ -750,6 +816,19 @@ must accept both and check that the counters agree with the one taken.
    * - ``INVALIDATE_ALL`` against a lookup in flight
      - A lookup that has answered hit is promoted and cascaded. A lookup that
        has not reached its hit decision may hit or miss.
+   * - Line invalidation against a lookup of the same line
+     - A lookup transferred after the invalidation misses. A lookup already
+       in flight when ``fill_inv_valid`` is first seen finishes first, and if
+       it hits, its promotion follows rule 3 of section 4.7.
+   * - Line invalidation against the fill of its line
+     - A fill transferred before the invalidation is installed or discarded
+       first, and the line is invalid after the transfer of the invalidation
+       in either case.
+   * - Line invalidation against an allocation of its line
+     - An entry claimed before the invalidation is marked. A claim after it
+       sends a new prefetch request, whose fill is installed.
+   * - Line invalidation against ``INVALIDATE_ALL``
+     - Each takes effect on its own, in either order.
    * - Every way of a set pending or pinned at allocation
      - The candidate is dropped and counted. ``cand_ready`` stays high.
    * - Allocation queue full
@@ -864,7 +943,7 @@ Addresses are byte addresses, and address bits 1:0 are ignored.
      - ``COUNT[i]``
      - RO
      - 0 after a clk_l2 reset
-     - event counter i, i = 0 to 18 (0x100 to 0x148)
+     - event counter i, i = 0 to 19 (0x100 to 0x14C)
 
 Any other address is unmapped. An access to an unmapped address, and a write to
 ``STATUS`` or ``COUNT[i]``, completes with ``apb_pslverr`` = 1 and has no
@@ -953,7 +1032,7 @@ with no request or fill outstanding, are exact.
 Counters
 ========
 
-The 19 counters are listed in the table below. Each counts the events of its
+The 20 counters are listed in the table below. Each counts the events of its
 row once, from the end of the last clk_l2 reset.
 
 .. list-table::
@@ -991,8 +1070,8 @@ row once, from the end of the last clk_l2 reset.
      - a fill installed into the buffer
    * - 7
      - fills discarded
-     - a fill for a waiting entry that was marked by a demand lookup or by
-       ``INVALIDATE_ALL``
+     - a fill for a waiting entry that was marked by a demand lookup, a line
+       invalidation or ``INVALIDATE_ALL``
    * - 8
      - stray fills
      - a fill whose id is ``OPT_ENTRIES`` or more, or names an entry that is
@@ -1027,6 +1106,9 @@ row once, from the end of the last clk_l2 reset.
    * - 18
      - tag parity errors
      - a valid way found with bad tag parity and invalidated
+   * - 19
+     - line invalidations
+     - a transfer on ``fill_inv_``
 
 Once the block is idle, the counters obey these relations, which the testbench
 can check.

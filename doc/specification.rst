@@ -95,7 +95,8 @@ modules.
    * - Data array
      - four data macros in two way-pairs
    * - Demand pipeline
-     - lookup register, tag compare, hit decision, response queue
+     - lookup register, tag compare, hit decision, response queue, and the
+       sequencer of line invalidations from the L2
    * - Fill pipeline
      - two-entry 512-bit fill buffer, parity generation, bank write, tag
        update
@@ -347,6 +348,14 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
     and is never cascaded.
 11. ``INVALIDATE_ALL`` clears every line and marks every outstanding entry, so
     its fill is discarded.
+12. A line invalidation from the L2 stops new lookups, fills and allocations,
+    and waits until the lookups, bank reads and fills in flight are done. It
+    then looks its line up through the demand lookup's tag read and table
+    compare, clears a valid way and marks an outstanding entry. A promoted
+    line whose normal-priority copy has not left is marked with ``prom_err``
+    and loses its copy, and a victim of the line that has not left is
+    discarded. Only then is the invalidation's transfer completed, so the L2
+    never receives the old line after it has acknowledged a store.
 
 
 Filter Scheme
