@@ -158,10 +158,10 @@ spread [interleave [bits fill_data 256 511] [bits casc_data 256 511]] M5 south \
 
 spread {clk_l2 rst_l2_n} M5 south [expr {$centre_x - 1}] [expr {$centre_x + 1}] taken
 
-set fill_control [concat [ports fill_valid] [ports fill_ready] [ports fill_id*]]
+set fill_control [concat [ports fill_valid] [ports fill_ready] [ports fill_id*] [ports fill_inv_*]]
 set casc_control [concat [ports casc_valid] [ports casc_credit] [ports casc_prio] [ports casc_paddr*]]
 spread [concat $fill_control $casc_control] M5 south \
-    [expr {$centre_x + 2}] [expr {$centre_x + 10}] taken
+    [expr {$centre_x + 2}] [expr {$centre_x + 18}] taken
 
 set preq_x [expr {([lindex $filter_box 2] + $low_channel - $data_span / 2) / 2}]
 spread [ports preq_*] M5 south [expr {$preq_x - 6}] [expr {$preq_x + 6}] taken
