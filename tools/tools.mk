@@ -57,7 +57,7 @@ check-tools:
 SIM_NETLIST ?=
 SIM_OUT     ?= build/checks
 
-.PHONY: sim-four-state sim-scan-shift sim-activity
+.PHONY: sim-four-state sim-scan-shift sim-activity sim-bench-probes
 sim-four-state:
 	tools/sim_four_state.sh $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST)) --out $(SIM_OUT)/four_state$(if $(SIM_NETLIST),_netlist)
 
@@ -66,3 +66,6 @@ sim-scan-shift:
 
 sim-activity:
 	tools/sim_activity.sh --netlist $(SIM_NETLIST) --out $(SIM_OUT)/activity
+
+sim-bench-probes:
+	tools/sim_bench_probes.sh --out $(SIM_OUT)/bench_probes
