@@ -271,3 +271,80 @@ credit return, were worked through without a fault.
      - A line that fails parity keeps its claim until it enters the
        promotion port.
      - ``+test=parity``
+
+A second review of the plan worked six further cases through it. Each got a
+directed test, run on the design as it stood. The table below gives the
+outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or result
+     - Covered by
+   * - A1
+     - A prefetched, unreferenced line is modified by a store elsewhere.
+       Nothing tells the buffer, so a later eviction cascades the old line
+       into the L2 after the store, where invalidate-all cannot reach it. A
+       hit in the same window writes it to the L2 at normal priority.
+     - high
+     - Fixed. The L2 invalidates the line on ``fill_inv_`` before it
+       completes the store. The transfer is the acknowledgement and comes
+       only once the line, its outstanding fill, its queued victim and any
+       promotion copy not yet sent are gone.
+     - ``+test=invalidate``, ``+test=random``
+   * - A2
+     - A lookup whose tag read falls in the cycle of a claim's tag write to
+       the same way sees the new tag while the per-line flops still show the
+       old line valid, and so promotes the old data under the new address.
+     - high
+     - Held. The per-line flops are taken at the hit decision, a cycle after
+       the read, so they already show the claimed way pending and the lookup
+       misses. The aligned trial missed, as did the lookups one to four
+       cycles either side.
+     - ``+test=races``
+   * - A3
+     - The filter cannot decide one candidate per cycle. Candidates that find
+       the queue full are dropped unfiltered while ``candidates_per_kcycle``
+       counts acceptances, and with trigger PCs over all 256 words each
+       prefetched line costs about three port accesses.
+     - high
+     - Open. The filter run measured 491 decisions, 372 prefetch requests
+       and 325 dropped updates per 1,000 cycles. One port cannot serve a
+       read for every candidate and the training writes too. The
+       specification's port budget is corrected and the miss is listed.
+     - ``+test=filter``
+   * - A4
+     - A clk_l2 reset shorter than the gap between two pclk edges is never
+       seen in pclk, so the configuration transfer never starts and the
+       clk_l2 ports stay closed.
+     - high
+     - Held. The clk_l2 reset clears the configuration's valid flag, whose
+       synchronized copy starts a new transfer in pclk. After pulses of 6 ns
+       and 2.4 ns with no pclk edge inside, the ports opened after 259
+       cycles with the programmed settings.
+     - ``+test=reset_l2``
+   * - A5
+     - Eight credits held from a lookup's acceptance until their return
+       carry only 8 promotions in 11 cycles when the L2 takes the full 4
+       cycles to return each.
+     - medium
+     - Held. A lookup reserves a credit claim, not a credit, and a credit is
+       spent only when the copy leaves, so the credit loop is 6 cycles. With
+       every credit returned after exactly 4 cycles, 1,000 promotions per
+       1,000 cycles were measured. With unreferenced victims cascaded at the
+       same time, promotions fell to 620 per 1,000 cycles, since victim reads
+       share the one bank read per cycle. This is listed.
+     - ``+test=inclusion``
+   * - A6
+     - An aged victim read or low-priority line takes the bank read or the
+       cascade port from the next promotion, which then misses its 6-cycle
+       limit.
+     - medium
+     - Held. An aged victim read or low-priority line holds ``dmd_ready``
+       low, and the lookups already accepted keep their fixed latency. The
+       largest latency measured while both aged was 6 cycles.
+     - ``+test=inclusion``

@@ -255,8 +255,8 @@ and credits returned within 4 cycles.
 The hit response leaves one cycle inside its limit, and the promotion meets
 its limit exactly.
 
-The head of the allocation queue reads the filter when the filter port is
-free. A candidate that passes reads the four tags of its set when the tag read
+The candidates in the allocation queue read the filter, oldest first, when the
+filter port is free. A candidate that passes reads the four tags of its set when the tag read
 port is free, and is dropped if its line is present. Only the queue head
 allocates, so the tags it has read stay true while it waits. It claims a free
 table entry, at the latest in the cycle after a fill frees one, so that an
@@ -341,8 +341,8 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    is stray unless its entry is waiting at the fill's transfer and is still
    waiting when the fill is handled.
 9. A candidate that finds the allocation queue full, or every way of its set
-   pending or pinned, is dropped and counted. Only candidates that reach the
-   queue head read the filter.
+   pending or pinned, is dropped and counted. Only candidates in the queue
+   read the filter.
 10. Tag parity is checked on every lookup and allocation read, and data parity
     on every promotion and victim read. A bad line is invalidated and counted,
     and is never cascaded.
@@ -388,10 +388,26 @@ read-modify-write of its own. An update is held as a per-counter change in a
 pending-update table of 8 entries indexed by filter word. A candidate read of
 that word applies the change to its decision, and the merged word is written
 back with one write. An entry that must leave the table without a candidate
-read takes one read and one write. The port therefore carries at most one read
-for each allocation and one write for each update, about 0.8 accesses per cycle
-at 0.4 lines per cycle. An update that finds the table full is dropped and
-counted, and the workload run's target for such drops is 0.
+read takes one read and one write. A prefetched line therefore costs the port
+one candidate read and, for its training, one write if a candidate read of the
+same word merges it, or a read and a write if none does. Candidates that fail
+the threshold cost a read each as well.
+
+When the trigger PCs of the workload fall on a few words, most updates merge,
+and the port carries about 0.8 accesses per cycle at 0.4 lines per cycle. When
+they spread over all 256 words, few updates merge, a line costs about three
+accesses, and 0.39 lines per cycle would need about 1.17 accesses per cycle.
+The port then limits the prefetch bandwidth, and updates that find the table
+full are dropped and counted. The workload run's target for such drops is 0.
+
+The filter decides at most one candidate per cycle, and only the candidates
+that find room in the allocation queue. With ``cand_valid`` held high and
+trigger PCs over all 256 words, the filter run measured 491 decisions, 372
+prefetch requests and 325 dropped updates per 1,000 cycles (section 7.3). The
+requirement of one candidate filtered per cycle is therefore not met, and it
+is listed as open. A single-port counter macro cannot give a read to every
+candidate and also take the training writes, so meeting it needs the counters
+that candidates read to be held elsewhere than in that macro.
 
 After a clk_l2 reset a sweep writes the 256 words to counters of 2, one word a
 cycle, before the candidate port opens.
