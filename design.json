@@ -18,6 +18,7 @@
     "rtl/ipb_fill_pipe.sv",
     "rtl/ipb_filter.sv",
     "rtl/ipb_in_reg.sv",
+    "rtl/ipb_invalidate.sv",
     "rtl/ipb_opt.sv",
     "rtl/ipb_prom_queue.sv",
     "rtl/ipb_tag_array.sv",
