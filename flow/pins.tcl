@@ -162,6 +162,7 @@ set fill_control [concat [ports fill_valid] [ports fill_ready] [ports fill_id*]]
 set casc_control [concat [ports casc_valid] [ports casc_credit] [ports casc_prio] [ports casc_paddr*]]
 spread [concat $fill_control $casc_control] M5 south \
     [expr {$centre_x + 2}] [expr {$centre_x + 10}] taken
+spread [ports fill_inv_*] M5 south [expr {$centre_x + 11}] [expr {$centre_x + 19}] taken
 
 set preq_x [expr {([lindex $filter_box 2] + $low_channel - $data_span / 2) / 2}]
 spread [ports preq_*] M5 south [expr {$preq_x - 6}] [expr {$preq_x + 6}] taken
