@@ -20,8 +20,11 @@ cells and nine SRAM macros. The ports, registers, counters and every rule that
 is visible at them are given in the document "Tours-IPB Ports and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
-from a sign-off report, a review or a failing test. It has changed once since,
-in commit ``2c3e8ab``, for finding C1 of "Tours-IPB Design Review".
+from a sign-off report, a review or a failing test. It has changed twice since,
+in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design Review", and in
+commit ``64b5da2`` for the line invalidation from the L2 (rule 12 of
+"Arbitration and Ordering"), because a stale line could otherwise be cascaded
+into the L2 after a store.
 
 
 Design Overview
