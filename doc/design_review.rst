@@ -348,3 +348,66 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        low, and the lookups already accepted keep their fixed latency. The
        largest latency measured while both aged was 6 cycles.
      - ``+test=inclusion``
+
+The line invalidation of case A1 changed the architecture, so it had the same
+review. Its findings are given below. Cascades and victims in every cycle
+around the acknowledgement, fills and claims of the line, ``INVALIDATE_ALL``,
+parity errors, withheld credits and grants, back-to-back invalidations, a
+reset in each phase and the counter relations were worked through without
+a further fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A hit's copy leaves before the invalidation, while its promotion waits
+       for ``prom_grant``. If the L2 back-invalidated the L1I before that
+       copy arrived, the promotion is installed with the old data after the
+       store.
+     - high
+     - The L2 treats every cascade up to the acknowledgement as older than
+       the store, and drops the line and back-invalidates the L1I after it
+       (assumption 7 of the interface). The block cannot change a promotion
+       that is already offered.
+     - interface assumption, ``+test=invalidate``
+   * - V2
+     - A store to a line whose prefetch the L2 has taken but not yet answered
+       sends no invalidation, and the old fill is installed afterwards.
+     - medium
+     - The L2 also invalidates lines whose fill it has not yet transferred.
+       The block marks such an entry, so its fill is discarded.
+     - ``+test=invalidate``
+   * - V3
+     - The bench tied ``fill_inv_valid`` low, so nothing checked the new
+       logic and its mutants would survive.
+     - high
+     - The reference model predicts invalidations, and a directed run and the
+       random run drive them.
+     - ``+test=invalidate``, ``+test=random``
+   * - V4
+     - A copy that leaves in the acknowledgement cycle itself fitted neither
+       sentence of the rule on promotions.
+     - low
+     - The rule says that a cascade in that cycle is older than the
+       invalidation.
+     - ``+test=invalidate``
+   * - V5
+     - The release of the credit claim of a line whose copy was cancelled was
+       not stated, so ``dmd_ready`` could not be predicted from the
+       documents.
+     - low
+     - Such a line keeps its claim until it enters the promotion output
+       register, as a parity failure does.
+     - ``+test=invalidate``
+   * - V6
+     - The worst-case latency is 15 cycles, not 14, when an
+       ``INVALIDATE_ALL`` discards two fills in the window.
+     - low
+     - Within the interface's bound of 24 cycles.
+     - ``+test=invalidate``

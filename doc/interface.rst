@@ -458,9 +458,14 @@ follows, and the testbench must model them so.
    asserted when the block leaves shift mode.
 7. The L2 sends a line invalidation on ``fill_inv_``, and waits for its
    transfer, before it completes a store to a line or gives another cache
-   ownership of it, for every line that it has returned to the block by a fill.
-   The buffer is not covered by the L2's inclusion of the L1I, so nothing else
-   tells it of a store. ``INVALIDATE_ALL`` stays for software.
+   ownership of it. It does so for every line that it has returned to the
+   block by a fill, and for every line whose prefetch request it has taken
+   and whose fill it has not yet transferred. It treats a cascade of the line
+   transferred in or before the cycle of that transfer as older than the
+   store, so it removes the line from itself, and back-invalidates the L1I,
+   after that cycle. The buffer is not covered by the L2's inclusion of the
+   L1I, so nothing else tells it of a store. ``INVALIDATE_ALL`` stays for
+   software.
 
 
 Operation
@@ -579,7 +584,8 @@ Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
 2. At least 4 lookups wait for the transfer of their response.
 3. At least 6 lookups in flight hold a credit claim. A hit holds its claim until
    its normal-priority cascade enters the cascade output register, or, when
-   its line fails parity, until the line enters the promotion output register.
+   its line fails parity or its cascade is cancelled by a line invalidation,
+   until the line enters the promotion output register.
 4. A victim read has waited 8 cycles for its data bank, or a low-priority line
    has waited 8 cycles for credits at the head of the cascade buffer.
    ``dmd_ready`` stays low until the read has been made or the line has left.
@@ -665,12 +671,16 @@ Line invalidation
 
 The L2 removes a line from the buffer with a line invalidation. It raises
 ``fill_inv_valid`` with the line address on ``fill_inv_paddr`` and holds both
-until the transfer. The block handles one invalidation at a time and raises
-``fill_inv_ready`` for one cycle when the invalidation is complete, at most 24
-cycles after it first sees ``fill_inv_valid``, whatever ``prom_grant`` and
-``casc_credit`` do. While an invalidation is in progress the block holds
-``dmd_ready`` and ``fill_ready`` low and starts no allocation, so that the
-lookups, bank reads and fills already in flight finish first.
+until the transfer. The block takes an invalidation only outside reset and
+initialization, handles one at a time, and raises ``fill_inv_ready`` for one
+cycle when the invalidation is complete. This happens at most 24 cycles after
+the first cycle in which the block sees ``fill_inv_valid`` with its ports
+open, whatever ``prom_grant`` and ``casc_credit`` do.
+
+Let cycle 0 be that first cycle. The invalidation is in progress from cycle 2
+to its transfer. In that time ``dmd_ready`` and ``fill_ready`` are low, and no
+allocation claims an entry from cycle 1 on. Lookups and fills transferred
+before cycle 2, and the bank reads already under way, finish first.
 
 Let cycle t be the cycle of the transfer. The results are these.
 
@@ -679,11 +689,14 @@ Let cycle t be the cycle of the transfer. The results are these.
 2. An outstanding entry for the line is marked, so that its fill is discarded
    and counted as a discarded fill. The counter does not train.
 3. A promoted line whose normal-priority cascade has not been transferred by
-   cycle t is promoted with ``prom_err`` = 1, and the cascade is cancelled
-   without spending a credit. A promotion whose cascade was transferred before
-   cycle t is transferred unchanged, and assumption 3 of section 3.5 covers it.
+   cycle t, that is in or before it, is promoted with ``prom_err`` = 1, and
+   the cascade is cancelled without spending a credit. The line keeps its
+   credit claim until it enters the promotion output register, as a line that
+   fails parity does. A promotion whose cascade was transferred by cycle t is
+   transferred unchanged, and assumptions 3 and 7 of section 3.5 cover it.
 4. An unreferenced victim with the line's address that has not been
-   transferred by cycle t is discarded without a cascade. Its training down
+   transferred by cycle t is discarded without a cascade. A cascade in cycle t
+   is older than the invalidation. Its training down
    still counts.
 5. Candidates for the line go on as usual. A prefetch request made after
    cycle t fetches the line again.

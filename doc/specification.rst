@@ -319,10 +319,11 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    until the miss decision or until the copy enters the cascade output
    register, and may count a credit that is still out at the L2. A line that
    fails its parity check has no copy and keeps its claim until it enters the
-   promotion output register. At most 6
-   claims are held, one for each buffer entry, because a line whose copy waits
-   for a credit cannot enter the promotion output register. ``prom_valid`` for
-   a lookup is raised only after its response has been taken.
+   promotion output register, and so does a line whose copy a line
+   invalidation cancels. At most 6 claims are held, one for each buffer
+   entry, because a line whose copy waits for a credit cannot enter the
+   promotion output register. ``prom_valid`` for a lookup is raised only after
+   its response has been taken.
 3. A line is pinned from its hit decision or victim choice until its bank read
    and parity check are complete, so it is never chosen as a victim or
    overwritten meanwhile.
