@@ -195,8 +195,30 @@ The block relies on the L1I as follows.
    line from the L2 instead. The block does not cascade such a line.
 
 The other assumptions on the neighbours (one fill for each prefetch request,
-the scan controls, and ``INVALIDATE_ALL`` after code is modified) are listed in
+the scan controls, and the line invalidations below) are listed in
 "Tours-IPB Ports and Registers", section 3.5.
+
+Line invalidation from the L2
+-----------------------------
+
+The buffer holds lines that neither the L2 nor the coherence directory
+tracks, so the L2 must invalidate a line here before it completes a store to
+it or gives another cache ownership of it. This applies to every line that
+the L2 has returned by a fill, and to every line whose prefetch request it has
+taken and not yet answered. The L2 raises ``fill_inv_valid`` with the line
+address on ``fill_inv_paddr`` and holds both until ``fill_inv_ready``, which
+the block raises for one cycle once the line, its outstanding fill, its queued
+cascades and any promotion copy not yet sent are gone. This takes at most 24
+cycles and waits for neither ``prom_grant`` nor ``casc_credit``. The three
+pins are timed with the other south ports (``fill_``).
+
+A cascade of the line transferred in or before the cycle of ``fill_inv_ready``
+is older than the store. The L2 must therefore drop the line from itself, and
+back-invalidate the L1I, after that cycle, so that a promotion already offered
+to the L1I with the old data is discarded there under assumption 1 above.
+While an invalidation is in progress, ``dmd_ready`` and ``fill_ready`` are
+low, so each invalidation costs the L1I up to about 15 lookup cycles.
+``INVALIDATE_ALL`` stays for software.
 
 
 Port Budgets
