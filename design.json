@@ -68,7 +68,8 @@
       "+test=filter",
       "+test=stray",
       "+test=random +seed=1",
-      "+test=inclusion"
+      "+test=inclusion",
+      "+test=invalidate"
     ]
   },
   "spec": "doc/specification.rst",
