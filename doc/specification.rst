@@ -510,6 +510,54 @@ configuration.
      - largest lookup-to-``prom_valid`` latency of a hit
      - at most 6
 
+Other runs print the figures below, which the directed cases of the design
+review need. The values are those of the testbench at commit ``2643f43``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 38 16
+
+   * - Figure
+     - Run
+     - Meaning
+     - Value
+   * - ``sustained_promotions_per_kcycle``
+     - inclusion
+     - promotions per 1,000 cycles with a hit offered every cycle and every
+       credit returned exactly 4 cycles after its cascade
+     - 1000
+   * - ``sustained_promotions_with_victims_per_kcycle``
+     - inclusion
+     - the same while unreferenced victims are cascaded
+     - 620
+   * - ``aged_lookup_promote_cycles``
+     - inclusion
+     - largest lookup-to-``prom_valid`` latency while a victim read and a
+       low-priority line have aged
+     - 6
+   * - ``filter_decisions_per_kcycle``
+     - filter
+     - candidates whose counter was read and decided per 1,000 cycles, with
+       ``cand_valid`` held high and trigger PCs over all 256 words
+     - 491
+   * - ``spread_prefetch_lines_per_kcycle``
+     - filter
+     - prefetch requests per 1,000 cycles in the same window
+     - 372
+   * - ``spread_training_dropped``
+     - filter
+     - training updates dropped per 1,000 cycles in the same window
+     - 325
+   * - ``invalidate_cycles``
+     - invalidate
+     - largest time from ``fill_inv_valid`` to the transfer of the line
+       invalidation
+     - 9 (bound 24)
+
+The second figure falls short of one promotion per cycle because victim reads
+share the one bank read per cycle, and an aged victim holds ``dmd_ready`` low.
+Both this and the filter's decision rate are listed as open.
+
 
 Clocks, Resets and Modes
 ========================
