@@ -312,8 +312,9 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        counts acceptances, and with trigger PCs over all 256 words each
        prefetched line costs about three port accesses.
      - high
-     - Open. The filter run measured 491 decisions, 372 prefetch requests
-       and 325 dropped updates per 1,000 cycles. One port cannot serve a
+     - Open. The filter run measured 491 decisions and 372 prefetch
+       requests per 1,000 cycles, and dropped 325 of 1,091 training updates
+       in its 2,400-cycle window. One port cannot serve a
        read for every candidate and the training writes too. The
        specification's port budget is corrected and the miss is listed.
      - ``+test=filter``

@@ -406,8 +406,9 @@ full are dropped and counted. The workload run's target for such drops is 0.
 
 The filter decides at most one candidate per cycle, and only the candidates
 that find room in the allocation queue. With ``cand_valid`` held high and
-trigger PCs over all 256 words, the filter run measured 491 decisions, 372
-prefetch requests and 325 dropped updates per 1,000 cycles (section 7.3). The
+trigger PCs over all 256 words, the filter run measured 491 decisions and 372
+prefetch requests per 1,000 cycles, and 325 of 1,091 training updates were
+dropped in its window of 2,400 cycles (section 7.3). The
 requirement of one candidate filtered per cycle is therefore not met, and it
 is listed as open. A single-port counter macro cannot give a read to every
 candidate and also take the training writes, so meeting it needs the counters
@@ -546,7 +547,7 @@ review need. The values are those of the testbench at commit ``2643f43``.
      - 372
    * - ``spread_training_dropped``
      - filter
-     - training updates dropped per 1,000 cycles in the same window
+     - training updates dropped in the same window of 2,400 cycles
      - 325
    * - ``invalidate_cycles``
      - invalidate
