@@ -71,6 +71,15 @@ macros.
      - 150 edges
      - 0
      - 9,404, 56,686
+   * - line invalidation
+     - ``2643f43``
+     - GDS, sign-off
+     - +41.1 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 27 edges
+     - 0
+     - 9,531, 57,579
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -82,8 +91,9 @@ Record                             Subject
 ``clock_tree_hold.rst``            hold cells after the clock tree
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
+``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
 =================================  ==============================================
 
-``signoff.csv`` holds the figures that sign-off recorded for the recorded
-pass, which ended in SIGNOFF PASS, and against which its ``record`` check
+``signoff.csv`` holds the figures that sign-off recorded for the line
+invalidation run, which ended in SIGNOFF PASS, and against which its ``record`` check
 compares later runs.
