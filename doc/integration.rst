@@ -277,10 +277,10 @@ on-chip variation allowance of 5% of the period and the external delay, as
 uncertainty of 8 ps at the slow and fast corners.
 
 On the routed block of the run recorded in ``runs/signoff.csv`` (commit
-``2c3e8ab``), from which the views of section 6 were written, and with
-sign-off parasitics, the mean clk_l2 arrival at the registers is 269.0 ps at
-the slow corner and 150.3 ps at the fast corner. The port registers lie within
-23.8 ps of that mean. The Liberty models carry this insertion delay in their arcs.
+``2643f43``), from which the views of section 6 were written, and with
+sign-off parasitics, the mean clk_l2 arrival at the registers is 261.6 ps at
+the slow corner and 145.8 ps at the fast corner. The port registers lie within
+16.8 ps of that mean. The Liberty models carry this insertion delay in their arcs.
 
 
 Scan
@@ -306,7 +306,7 @@ Each link joins the QN output of a flop to the SI input of the next, so every
 flop inverts the bit that it passes on, and inverters added by timing repair
 on some links add to the count. A chain's output is the complement of its
 input when the number of inversions along it is odd. The table below gives
-each chain as traced from the netlist of the final layout (commit ``2c3e8ab``)
+each chain as traced from the netlist of the final layout (commit ``2643f43``)
 by ``checks/scan_chains.py``.
 
 .. list-table::
@@ -320,46 +320,46 @@ by ``checks/scan_chains.py``.
      - ``scan_out`` after the chain's length in shift cycles
    * - 0
      - clk_l2
-     - 2,011
-     - 2,019
-     - complement of the bit shifted in
+     - 2,022
+     - 2,028
+     - same as the bit shifted in
    * - 1
      - clk_l2
-     - 2,011
-     - 2,013
+     - 2,023
+     - 2,027
      - complement of the bit shifted in
    * - 2
      - clk_l2
-     - 2,012
-     - 2,016
-     - same as the bit shifted in
+     - 2,023
+     - 2,029
+     - complement of the bit shifted in
    * - 3
      - clk_l2
-     - 2,011
-     - 2,019
-     - complement of the bit shifted in
+     - 2,022
+     - 2,030
+     - same as the bit shifted in
    * - 4
      - clk_l2
-     - 2,012
-     - 2,032
-     - same as the bit shifted in
+     - 2,023
+     - 2,037
+     - complement of the bit shifted in
    * - 5
      - clk_l2
-     - 2,011
      - 2,023
+     - 2,057
      - complement of the bit shifted in
    * - 6
      - clk_l2
-     - 2,012
-     - 2,042
-     - same as the bit shifted in
+     - 2,023
+     - 2,033
+     - complement of the bit shifted in
    * - 7
      - pclk
      - 84
      - 84
      - same as the bit shifted in
 
-The chains hold 14,164 flops. Chain ``i`` runs from
+The chains hold 14,243 flops. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``.
 
 Scan enable
@@ -381,9 +381,8 @@ Supply Pins
 The supply pins are the M7 straps of VDD and VSS. They run from the south edge
 to the north edge across the whole block, and the chip's grid can meet them only
 at those two ends, since the block has no layer above M7. Every strap must be
-fed at both ends. The table below gives the straps as the floorplan script
-builds them. The routed block of the current views carries the grid of an
-earlier floorplan (section 7).
+fed at both ends. The table below gives the straps of the routed block of
+commit ``2643f43``, from which the views were written.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +397,9 @@ earlier floorplan (section 7).
    * - Pitch of a VDD and VSS pair
      - 4.608 um, 30% of the M7 tracks
    * - Straps
-     - 45 VDD from x = 6.088 um, 45 VSS from x = 3.784 um
+     - 46 VDD from x = 6.088 um, 47 VSS from x = 3.784 um
    * - Ends
-     - y = 0 and y = 142.56 um
+     - y = 0 and y = 146.34 um
 
 The block's static IR limit of 2.5% on each rail counts from the strap ends. The
 drop of the chip's grid up to those ends adds to it, and must come out of the
@@ -409,7 +408,10 @@ each strap from the edge-fed grid analysis (run record "Edge-Fed Grid Analysis
 at Floorplan"), at 0.63 V with 15.2 mW of macros and 15.0 mW of standard cells
 spread by area. The standard-cell power is an estimate from default activity,
 so these currents are estimates. Each rail carries 47.94 mA in all, at most
-1.205 mA in one strap and at most 0.66 mA at one end.
+1.205 mA in one strap and at most 0.66 mA at one end. That analysis ran on the
+floorplan of the trial netlist, with 45 straps of each net on a die 142.56 um
+tall, so the table has no row for the straps that the routed block has beyond
+those.
 
 .. list-table::
    :header-rows: 1
