@@ -123,8 +123,11 @@ Survivor 107 disables the demand compare of one outstanding entry. The
 testbench never made a lookup meet entry 21, so a new case in the races run
 (``a677684``) holds all 24 entries outstanding and looks each one up. It fails
 on the mutant for every entry, and passes on the RTL. The sign-off run above
-was made before that case was added, so its mutant figure does not yet count
-it.
+was made before that case was added. The mutant check of the CI run on
+``8584627``, which has it, found no survivor 107, and caught 93.3% of all
+mutants and 95.0% of those in control logic. The three survivors left are a
+redundant condition, a scan-only test enable and a power-only root-gate
+enable.
 
 The project's own checks passed on the same layout: SLVT at 3.3% of 57,579
 cells, idle power at 5.9% of the workload's at SS and 2.5% at TT, the flush of
