@@ -687,7 +687,8 @@ Let cycle t be the cycle of the transfer. The results are these.
 1. A line that is valid in the buffer becomes invalid, without a cascade or
    training.
 2. An outstanding entry for the line is marked, so that its fill is discarded
-   and counted as a discarded fill. The counter does not train.
+   and counted as a discarded fill. The counter does not train, and neither
+   does a later lookup that meets the marked entry.
 3. A promoted line whose normal-priority cascade has not been transferred by
    cycle t, that is in or before it, is promoted with ``prom_err`` = 1, and
    the cascade is cancelled without spending a credit. The line keeps its
@@ -695,9 +696,8 @@ Let cycle t be the cycle of the transfer. The results are these.
    fails parity does. A promotion whose cascade was transferred by cycle t is
    transferred unchanged, and assumptions 3 and 7 of section 3.5 cover it.
 4. An unreferenced victim with the line's address that has not been
-   transferred by cycle t is discarded without a cascade. A cascade in cycle t
-   is older than the invalidation. Its training down
-   still counts.
+   transferred by cycle t is discarded without a cascade, and its training
+   down still counts. A cascade in cycle t is older than the invalidation.
 5. Candidates for the line go on as usual. A prefetch request made after
    cycle t fetches the line again.
 
