@@ -743,17 +743,17 @@ those.
 Hand-off Views
 ==============
 
-The views are written by ``make views`` from the final database of the layout.
-Each corner is written in a session of its own, because with several corners
-loaded the fast model took the slow clock-to-output. A session reads the
-corner's standard-cell Liberty, the macro Liberty, the final database and the
-functional constraints without their ``set_driving_cell`` lines, extracts the
-parasitics, writes the SPEF, reads it back and writes the Liberty timing model.
-The driving cells are left out because a timing model counts the clock port's
-driver into every arc, and the level above would then read hold from this block
-about 25 ps better than flat timing does. The slow session also writes the
-abstract, the netlist and the functional constraints, and a fourth session
-writes the shift-mode constraints. The GDS is a copy of the final stream.
+The views are built by ``make views`` from the final layout, each by a make
+target of its own (``views-gds``, ``views-lef``, ``views-netlist``,
+``views-spef``, ``views-lib``, ``views-sdc``) and each in a session of its own.
+A Liberty session reads one corner's standard-cell Liberty, the macro Liberty,
+the final database, the SPEF of that corner and the functional constraints
+without their ``set_driving_cell`` lines. The driving cells are left out
+because a timing model counts the clock port's driver into every arc. With
+several corners loaded in one session, the fast model took the slow
+clock-to-output, which would hide hold misses at the level above. The SPEF is
+extracted from the final DEF as sign-off extracts it, and equals sign-off's
+parasitics.
 
 The files are listed in the table below.
 
@@ -764,12 +764,14 @@ The files are listed in the table below.
    * - File
      - Contents
    * - ``tours_ipb.gds``
-     - layout on M1 to M7. The nine macros are references to cells that the
-       stream does not define, since the kit's memories have no layout, and
-       the chip's merge supplies them.
+     - layout on M1 to M7 with the standard cells. The kit's memories have no
+       layout, so each of the three macro cells holds its outline and its LEF
+       pins, drawn and labelled, without obstructions. The chip's merge must
+       replace these cells with the memories' layouts, not add to them.
    * - ``tours_ipb.lef``
-     - abstract with signal pins, obstructions and the M7 supply straps as
-       pins
+     - abstract with the signal pins on the north, south and west edges, the
+       M7 supply straps as pins, and obstructions over the whole die on M1 to
+       M7
    * - ``tours_ipb.v``
      - netlist without fill and tap cells
    * - ``tours_ipb_slow.lib``
@@ -782,15 +784,29 @@ The files are listed in the table below.
        ``tours_ipb_fast.spef``
      - parasitics for each corner
    * - ``tours_ipb_func.sdc``
-     - functional-mode constraints as resolved on the routed block
+     - functional-mode constraints as sign-off reads them, resolved on the
+       routed block
    * - ``tours_ipb_shift.sdc``
-     - shift-mode constraints as resolved on the routed block
+     - shift-mode constraints as sign-off reads them, resolved on the routed
+       block
+
+The timing models are of the functional mode, in which ``scan_en`` and
+``scan_mode`` are held at 0 and have no arcs. Their setup, hold and output arcs
+count from the clock pins and hold the clock tree's insertion delay, but they
+are nominal. The level above must set the block's 5% derate, early and late, on
+cell and net delays of this cell, and its own clock uncertainty. With that
+derate the models came within 5.3 ps of sign-off's port slack at SS and FF,
+and read the hold of outputs up to 3.6 ps better than sign-off (run record
+"Hand-off Views of the Routed Block"). ``rst_l2_n`` and ``presetn`` carry setup
+and hold arcs to their first synchronizer flops, which the level above should
+replace by the bound of section 1 on the reset pins. No shift-mode timing model
+is written.
 
 The platform gives one set of extraction rules, so the three SPEF files hold
-the same parasitics up to rounding. The macros have a typical timing view only,
-which serves at every corner, so every path through a macro is an estimate.
-No arc of the timing models passes through a macro, since every port has a
-register next to its pin.
+the same parasitics. The macros have a typical timing view only, which serves
+at every corner, so every path through a macro is an estimate. No arc of the
+timing models passes through a macro, since every port has a register next to
+its pin.
 
 
 Open Items
