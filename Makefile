@@ -13,7 +13,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tours_ipb.toml
 
 .DEFAULT_GOAL := place
-.PHONY: place ci signoff checks checks-cases platform check-stack FORCE
+.PHONY: place ci signoff checks checks-cases platform check-stack bench-entries FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -56,6 +56,14 @@ include flow/Makefile.inc
 include flow/grid.mk
 
 place: pnr-place
+
+# ------------------------------------------------------------------------------
+# Testbench at the accepted OPT_ENTRIES sizes
+# ------------------------------------------------------------------------------
+BENCH_ENTRIES ?= 16 24 32
+
+bench-entries:
+	tools/sim_bench_entries.sh --entries "$(BENCH_ENTRIES)" --out build/checks/bench_entries
 
 # ------------------------------------------------------------------------------
 # Continuous integration
