@@ -848,8 +848,10 @@ must accept both and check that the counters agree with the one taken.
      - The candidate is dropped and counted. ``cand_ready`` stays high.
    * - Credits withheld by the L2
      - Promotions and their cascades stop, then ``dmd_ready`` falls.
-       ``fill_ready`` stays high, and every waiting victim is cascaded once
-       credits return.
+       ``fill_ready`` never waits for a credit. It may fall while a fill waits
+       behind a promotion read of its way-pair (section 4.2), but stays high
+       once the hits in flight have been read. Every waiting victim is
+       cascaded once credits return.
    * - ``prom_grant`` held low
      - Promotions wait, then ``dmd_ready`` falls. Every hit is promoted exactly
        once after the grant returns.
