@@ -11,7 +11,7 @@ are the worst slack at the slow and fast corner in ``func``, from the flow's
 own report unless the row names sign-off. Overflow is the global router's
 count of gcell edges over their derated capacity. DRC is the router's count
 after detailed routing. Area is standard-cell area, without the 6,984 um2 of
-macros.
+macros. A run that stopped before layout has "not run" in the layout columns.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,15 @@ macros.
      - 27 edges
      - 0
      - 9,531, 57,579
+   * - testbench at 16, 24, 32 entries
+     - ``e4eec5c``
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -92,6 +101,7 @@ Record                             Subject
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
+``bench_entries.rst``              the testbench at 16, 24 and 32 entries
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
