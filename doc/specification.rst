@@ -20,11 +20,12 @@ cells and nine SRAM macros. The ports, registers, counters and every rule that
 is visible at them are given in the document "Tours-IPB Ports and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
-from a sign-off report, a review or a failing test. It has changed twice since,
-in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design Review", and in
-commit ``64b5da2`` for the line invalidation from the L2 (rule 12 of
-"Arbitration and Ordering"), because a stale line could otherwise be cascaded
-into the L2 after a store.
+from a sign-off report, a review or a failing test. It has changed three
+times since: in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design
+Review", in commit ``64b5da2`` for the line invalidation from the L2 (rule 12
+of "Arbitration and Ordering"), because a stale line could otherwise be
+cascaded into the L2 after a store, and in commit ``e4eec5c`` for the
+inclusion run, whose victims were held off an idle cascade port (section 7.2).
 
 
 Design Overview
@@ -298,11 +299,10 @@ Each shared resource serves its users in the fixed order of the table below.
        read, other write-backs
    * - Cascade port
      - normal-priority lines ahead of low-priority lines. A low-priority line
-       leaves only while the credits in hand, counting one registered at the
-       pin in that cycle, are at least 2 and exceed the claims of rule 2 plus
-       one for a lookup that may be accepted in that cycle. A low-priority line
-       that has waited 8 cycles at the head of the cascade buffer holds
-       ``dmd_ready`` low until it leaves.
+       leaves in a cycle without a normal-priority copy while the credits in
+       hand, counting one registered at the pin in that cycle, are at least 2.
+       A low-priority line that has waited 8 cycles at the head of the
+       cascade buffer holds ``dmd_ready`` low until it leaves.
 
 The rules below keep the state consistent. What each rule shows at the ports
 is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
@@ -471,6 +471,25 @@ carry only 0.67 promotions per cycle. In the same way, a hit holds a promotion
 slot from its acceptance to its transfer in cycle 6, so the block has 7
 promotion slots for one promotion per cycle.
 
+Promotions and unreferenced victims share the cascade port, since each
+promotion sends a normal-priority copy and each victim a low-priority line.
+They also share the bank read, one per cycle. Promotions plus cascaded victims
+are therefore bounded by 1,000 per 1,000 cycles, and while victims wait the
+promotion rate falls below one per cycle by their share. The port chooses one
+line per cycle, so at most 5 credits are away when it chooses, and at least 3
+are in hand with the L2 returning credits within 4 cycles. A low-priority line
+sent in a cycle without a copy can thus never delay a copy, and the port takes
+one whenever it would otherwise be idle.
+
+The inclusion run reaches 943 per 1,000 cycles against that bound (commit
+``e4eec5c``). The rest are bank cycles in which none of the 3 cascade slots
+waits for its read. A slot freed by a send is claimed in the next cycle and read
+in the one after, so each round of about 18 cycles, in which hits stream
+until a victim read ages and holds ``dmd_ready`` low, leaves about one bank
+cycle unused. A trial copy of the RTL with a fourth slot reached 998 in the
+same run but synthesized to about 660 more cells (run record "Promotions While
+Victims Cascade"), so the block keeps three.
+
 Figures
 -------
 
@@ -512,7 +531,9 @@ configuration.
      - at most 6
 
 Other runs print the figures below, which the directed cases of the design
-review need. The values are those of the testbench at commit ``2643f43``.
+review need. The values are those of the testbench at commit ``2643f43``,
+except the inclusion run's figures with victims, which are those of commit
+``e4eec5c``.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +551,12 @@ review need. The values are those of the testbench at commit ``2643f43``.
    * - ``sustained_promotions_with_victims_per_kcycle``
      - inclusion
      - the same while unreferenced victims are cascaded
-     - 620
+     - 668
+   * - ``sustained_promotions_and_victims_per_kcycle``
+     - inclusion
+     - promotions plus low-priority cascades per 1,000 cycles in the same
+       window, which is the load of the cascade port (bound 1,000)
+     - 943
    * - ``aged_lookup_promote_cycles``
      - inclusion
      - largest lookup-to-``prom_valid`` latency while a victim read and a
@@ -555,9 +581,10 @@ review need. The values are those of the testbench at commit ``2643f43``.
        invalidation
      - 9 (bound 24)
 
-The second figure falls short of one promotion per cycle because victim reads
-share the one bank read per cycle, and an aged victim holds ``dmd_ready`` low.
-Both this and the filter's decision rate are listed as open.
+The second figure falls short of one promotion per cycle because victims share
+the cascade port and the bank read with promotions (section 7.2). The third
+figure is their sum, which falls short of its bound by the unused bank cycles
+of section 7.2. It is listed as open, and so is the filter's decision rate.
 
 
 Clocks, Resets and Modes
