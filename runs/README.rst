@@ -89,6 +89,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - not run
      - not run
      - not run
+   * - promotions with victims
+     - ``e4eec5c``
+     - RTL simulation, synthesis
+     - +2 (synthesis estimate)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded, 45,385 after synthesis
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -102,6 +111,7 @@ Record                             Subject
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
 ``bench_entries.rst``              the testbench at 16, 24 and 32 entries
+``promotions_victims.rst``         the cascade port shared by promotions and victims
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
