@@ -99,6 +99,22 @@ and 32 entries, except the filter run at 16 (run record "Testbench at 16, 24
 and 32 Entries"), and at 24 with seeds 2 to 7 for the random, backpressure,
 parity, inclusion, races, invalidate and workload runs.
 
+Sign-off's function checks on ``e4eec5c`` (``--only
+lock,design,bench,coverage,mutants``) gave the lines below. Its Verilator
+build printed the same figures as the table above. The lock check had nothing
+to compare in a worktree without the locked limits beside it.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 284 s
+   PASS  mutants      2 of 2 items passed, 741 s
+   SIGNOFF PARTIAL tours_ipb (not signed off): 4 passed; not applicable: lock
+
+Lines and branches were covered at 99.0% and 99.3%, and 28 of 30 mutants and
+19 of 20 in control logic were caught. The three survivors are those of the
+line invalidation run, and every mutant drawn in the cascade queue was caught.
+
 Remaining Gap
 =============
 
