@@ -337,8 +337,10 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        spent only when the copy leaves, so the credit loop is 6 cycles. With
        every credit returned after exactly 4 cycles, 1,000 promotions per
        1,000 cycles were measured. With unreferenced victims cascaded at the
-       same time, promotions fell to 620 per 1,000 cycles, since victim reads
-       share the one bank read per cycle. This is listed.
+       same time, promotions and victims share the cascade port and the bank
+       read, so together they are bounded by one per cycle. They reached 845
+       per 1,000 cycles (620 promotions), and 943 (668 promotions) after the
+       low-priority credit rule of ``e4eec5c``. This is listed.
      - ``+test=inclusion``
    * - A6
      - An aged victim read or low-priority line takes the bank read or the
@@ -347,7 +349,10 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
      - medium
      - Held. An aged victim read or low-priority line holds ``dmd_ready``
        low, and the lookups already accepted keep their fixed latency. The
-       largest latency measured while both aged was 6 cycles.
+       largest latency measured while victim reads aged was 6 cycles. Since
+       ``e4eec5c`` a low-priority line leaves in any cycle without a copy, so
+       with credits back in 4 cycles it never ages, which the run's probes
+       check. It still ages when credits come back late.
      - ``+test=inclusion``
 
 The line invalidation of case A1 changed the architecture, so it had the same

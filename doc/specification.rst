@@ -479,7 +479,10 @@ promotion rate falls below one per cycle by their share. The port chooses one
 line per cycle, so at most 5 credits are away when it chooses, and at least 3
 are in hand with the L2 returning credits within 4 cycles. A low-priority line
 sent in a cycle without a copy can thus never delay a copy, and the port takes
-one whenever it would otherwise be idle.
+one whenever it would otherwise be idle. A victim arrives from the bank only in
+a cycle without a promoted line, so with credits returned within 4 cycles a
+low-priority line never waits at the head of the cascade buffer, and only
+victim reads age.
 
 The inclusion run reaches 943 per 1,000 cycles against that bound (commit
 ``e4eec5c``). The rest are bank cycles in which none of the 3 cascade slots
@@ -559,8 +562,7 @@ except the inclusion run's figures with victims, which are those of commit
      - 943
    * - ``aged_lookup_promote_cycles``
      - inclusion
-     - largest lookup-to-``prom_valid`` latency while a victim read and a
-       low-priority line have aged
+     - largest lookup-to-``prom_valid`` latency while victim reads have aged
      - 6
    * - ``filter_decisions_per_kcycle``
      - filter

@@ -90,9 +90,23 @@ The table below compares the window before and after, at 24 entries.
    * - Cycles with ``dmd_ready`` low
      - 456
      - 400
+   * - Cycles with a victim read aged (probe)
+     - 348
+     - 400
+   * - Cycles with a low-priority line aged at the head (probe)
+     - 359
+     - 0
    * - ``aged_lookup_promote_cycles``
      - 6
      - 6
+
+A victim now leaves the line register in the cycle it arrives, since that
+cycle carries no promoted line, so no low-priority line waits at the head of
+the cascade buffer while credits come back in 4 cycles. The probed inclusion
+run (``make sim-bench-probes``) used to require such a wait. It now fails on
+any, as it does on the RTL of ``dfefd61``, and ``aged_lookup_promote_cycles``
+covers aged victim reads alone. The specification's figure and case A6 of the
+design review say so.
 
 At 16 and 32 entries the sum is 912 and 938. The twelve runs pass at 16, 24
 and 32 entries, except the filter run at 16 (run record "Testbench at 16, 24
@@ -114,6 +128,8 @@ to compare in a worktree without the locked limits beside it.
 Lines and branches were covered at 99.0% and 99.3%, and 28 of 30 mutants and
 19 of 20 in control logic were caught. The three survivors are those of the
 line invalidation run, and every mutant drawn in the cascade queue was caught.
+The probe change came after this run, and touches only code that sign-off
+does not build.
 
 Remaining Gap
 =============
