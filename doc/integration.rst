@@ -1,3 +1,7 @@
+.. ------------------------------------------------------------------------------
+.. integration.rst         integration notes for the chip team
+.. ------------------------------------------------------------------------------
+
 =============================
 Tours-IPB Integration Notes
 =============================
@@ -6,12 +10,16 @@ Tours-IPB Integration Notes
    :suffix: .
 
 Tours-IPB is the L2-side instruction prefetch buffer of one server core, and
-the server die carries one instance for each core. It is a flat hard block of
-about 50,000 standard cells and nine SRAM macros on ASAP7 with the metal stack
-cut to M1 to M7. The die is 213.84 by 142.56 um. The L1I connects on the north
+the server die carries one instance for each core. It is a flat hard block on
+ASAP7 with the metal stack cut to M1 to M7. The L1I connects on the north
 edge, the L2 on the south edge, and the prefetcher, APB and scan on the west
 edge. The east edge has no pins. Behaviour at the ports is given in
 "Tours-IPB Ports and Registers" and the design in "Tours-IPB Specification".
+
+The hand-off layout was built at commit ``b86095e`` from the RTL of
+``2643f43``, the RTL of the line invalidation run (run record "Line
+Invalidation: Routed Block and Sign-Off"). It is 219.51 by 146.34 um and holds
+57,579 standard cells and nine SRAM macros.
 
 
 Clocks and Resets
@@ -20,25 +28,26 @@ Clocks and Resets
 Clocks
 ------
 
-The block has the two clock pins listed in the table below. Neither clock is
-divided or generated inside the block.
+The block has the two clock pins listed in the table below, at the places
+that the DEF of the hand-off layout gives. Neither clock is divided or
+generated inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 22 14 34
+   :widths: 12 22 20 12 34
 
    * - Pin
-     - Edge
+     - Edge and place
      - Functional mode
      - Shift mode
      - Contents
    * - ``clk_l2``
-     - south, near the centre
+     - south, M5, x = 116.556 um
      - 850 MHz (1176.47 ps)
      - 100 MHz
      - every port except APB, scan chains 0 to 6
    * - ``pclk``
-     - west
+     - west, M4, y = 97.932 um
      - 100 MHz
      - 100 MHz
      - APB registers, scan chain 7
@@ -57,6 +66,55 @@ counter read fails after 64 pclk cycles. ``clk_l2`` may be stopped while
 clk_l2 starts. The block gates its own clock tree while it is idle, so
 shallow core sleep can leave clk_l2 running for snoops.
 
+Clock arrival
+-------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip must time its side of a port against the clock at those registers
+and not at the pin. The table below gives that arrival on the hand-off layout,
+read with OpenSTA from the netlist and SPEF of the views under the functional
+constraints, which derate by 5%. The arrival of one flop is taken as the mean
+of its early and late arrival of the rising edge. The port registers are the
+flops that end a path from an input port or start a path to an output port.
+The reading was made by a short script in the build folder, which is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 20 40
+
+   * - Clock
+     - Corner
+     - Flops
+     - Mean arrival (ps)
+     - Port registers (ps)
+   * - ``clk_l2``
+     - SS
+     - 14,159
+     - 261.6
+     - 244.8 to 275.0
+   * - ``clk_l2``
+     - FF
+     - 14,159
+     - 145.8
+     - 130.3 to 153.7
+   * - ``pclk``
+     - SS
+     - 84
+     - 95.7
+     - 94.6 to 96.4
+   * - ``pclk``
+     - FF
+     - 84
+     - 53.0
+     - 51.5 to 53.9
+
+Sign-off's clocks check of the line invalidation run put the port registers
+within 16.8 ps of the mean arrival, against the 30 ps that the specification
+allows. That check was not run again on the hand-off layout. The timing models
+carry the clock tree in their arcs and as minimum and maximum clock tree path
+arcs on ``clk_l2`` and ``pclk``, from which the chip's clock tree can be
+balanced against the neighbours' flops.
+
 Resets
 ------
 
@@ -71,11 +129,11 @@ be asserted and released at any time with respect to either clock.
      - Edge
      - Synchronizers
    * - ``rst_l2_n``
-     - south, near the centre
+     - south, next to ``clk_l2``
      - two flops on clk_l2, and two flops on pclk that drive
        ``STATUS.L2_IN_RESET``
    * - ``presetn``
-     - west
+     - west, next to ``pclk``
      - two flops on pclk
 
 Each synchronizer is a pair of scan flops with a synchronous reset, since no
@@ -86,41 +144,58 @@ asserted while its clock is stopped takes effect only when the clock starts.
 The path from each reset pin to its first synchronizer flop is bounded at
 1000 ps and is not timed against either clock.
 
-The table below gives what a reset of each domain does.
+The table below gives what a reset of each domain does, and when the first
+access after it is taken.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 13 31 28 28
 
    * - Reset
      - Inside the block
      - At the ports
+     - First access after it
    * - ``rst_l2_n`` alone
      - Lines, outstanding entries, queues, pipelines, counters and parity
        injection are cleared, and the 8 cascade credits are restored. The
        filter counters are set to 2 by a sweep of 256 cycles. The APB
        registers keep their values and are transferred to clk_l2 after the
        release.
-     - ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are low from the first
-       cycle of the synchronized reset until initialization ends, within 300
-       clk_l2 cycles of the release with pclk running and ``presetn`` high.
-       Transfers in flight are lost.
+     - ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are low, and no line
+       invalidation is taken, from the first cycle of the synchronized reset
+       until initialization ends. Transfers in flight are lost.
+     - Initialization ends within 300 clk_l2 cycles of the release, with pclk
+       running and ``presetn`` high. A transfer waiting at a port is taken in
+       the first cycle in which its ready is high, and the first candidate is
+       filtered with the programmed settings.
    * - ``presetn`` alone
      - The APB registers return to their reset values, which are then
        transferred to clk_l2. Commands not yet sent are dropped.
      - ``apb_pready`` is low during the reset. Traffic on the clk_l2 ports and
        the counters go on.
+     - The pclk domain leaves reset within 3 pclk cycles of the release. An
+       access that starts in the first pclk cycle after that completes
+       normally, and an access started earlier waits with ``apb_pready`` low
+       and then completes.
    * - both
+     - as for each reset alone
      - as for each reset alone
      - The clk_l2 ports open only after the reset values have been
        transferred.
+
+The testbench's ``reset_l2`` and ``reset_apb`` runs apply each reset alone, in
+mid-traffic, and with a transfer waiting for the first cycle after it. Run in
+the simulator on the RTL of ``2643f43`` with the testbench of ``a677684``
+(seed 1), ``reset_l2`` saw ``cand_ready``, ``fill_ready`` and ``dmd_ready``
+rise 259 clk_l2 cycles after ``rst_l2_n`` rose, and took the waiting transfer
+at each port in that cycle. Both runs passed.
 
 The L1I, L2 and prefetcher must share ``rst_l2_n``. While it is asserted they
 hold their valids and ``casc_credit`` low, and after it they return no fill or
 credit for a request or cascade made before it.
 
 Both resets must be asserted when the block leaves shift mode, because shift
-mode holds both synchronized resets inactive and every flop keeps the last
+mode holds both synchronized resets inactive and the flops keep the last
 pattern. ``rst_l2_n`` and ``presetn`` are asserted before ``scan_mode`` and
 ``scan_en`` return to 0, and are held for at least 3 cycles of each clock after
 ``scan_mode`` has fallen, with both clocks running.
@@ -133,7 +208,7 @@ Cascade credits
 ---------------
 
 The cascade port has no ready, and the L2 must take every line with
-``casc_valid`` high. The block holds ``CASC_CREDITS`` = 8 credits after every
+``casc_valid`` high. The block holds ``CASC_CREDITS`` = 8 credits after a
 clk_l2 reset, spends one for each line, and gets one back for each cycle with
 ``casc_credit`` high. The L2 must return each credit within 4 cycles of taking
 its line, so the credit for a line transferred in cycle t comes back in cycle
@@ -160,27 +235,30 @@ The table below gives the effect of the L2's credit return.
      - Effect
    * - within 4 cycles
      - A hit is promoted within 6 cycles of its lookup, and one lookup is
-       accepted every cycle.
+       accepted per cycle.
    * - later than 4 cycles
      - A promotion waits until its normal-priority cascade has a credit, so a
        hit can take more than 6 cycles to promote. ``dmd_ready`` falls when 6
        lookups hold claims. No line is lost.
    * - withheld
      - Promotions and their cascades stop, then ``dmd_ready`` falls.
-       ``fill_ready`` stays high, and every waiting line is cascaded once
+       ``fill_ready`` stays high, and each waiting line is cascaded once
        credits return.
+
+The promotion rates that the testbench measured on this loop are listed in
+"Tours-IPB Specification", Figures.
 
 Promotion grant
 ---------------
 
 ``prom_valid`` is a request to the L1I fill multiplexer and ``prom_grant`` is
-its grant. A promotion is transferred in every cycle in which both are high,
+its grant. A promotion is transferred in each cycle in which both are high,
 and the multiplexer may raise ``prom_grant`` in any cycle, whether or not
 ``prom_valid`` is high. The block holds ``prom_valid`` and the payload until
 the grant. The latency of 6 cycles and one promotion a cycle need
 ``prom_grant`` high. While it is low, up to 7 hits wait for their promotion,
 one in the output register and 6 in the buffer, and ``dmd_ready`` then stays
-low. Every hit is promoted exactly once after the grant returns.
+low. Each hit is promoted once after the grant returns.
 
 Assumptions on the L1I
 ----------------------
@@ -195,16 +273,17 @@ The block relies on the L1I as follows.
    line from the L2 instead. The block does not cascade such a line.
 
 The other assumptions on the neighbours (one fill for each prefetch request,
-the scan controls, and the line invalidations below) are listed in
-"Tours-IPB Ports and Registers", section 3.5.
+the scan controls, and the line invalidations of the next section) are listed
+in "Tours-IPB Ports and Registers", section 3.5.
 
-Line invalidation from the L2
------------------------------
+
+Line Invalidation and L2 Ordering
+=================================
 
 The buffer holds lines that neither the L2 nor the coherence directory
 tracks, so the L2 must invalidate a line here before it completes a store to
-it or gives another cache ownership of it. This applies to every line that
-the L2 has returned by a fill, and to every line whose prefetch request it has
+it or gives another cache ownership of it. This applies to each line that the
+L2 has returned by a fill, and to each line whose prefetch request it has
 taken and not yet answered. The L2 raises ``fill_inv_valid`` with the line
 address on ``fill_inv_paddr`` and holds both until ``fill_inv_ready``, which
 the block raises for one cycle once the line, its outstanding fill, its queued
@@ -215,21 +294,20 @@ pins are timed with the other south ports (``fill_``).
 A cascade of the line transferred in or before the cycle of ``fill_inv_ready``
 is older than the store. The L2 must therefore drop the line from itself, and
 back-invalidate the L1I, after that cycle, so that a promotion already offered
-to the L1I with the old data is discarded there under assumption 1 above.
-While an invalidation is in progress, ``dmd_ready`` and ``fill_ready`` are
-low, so each invalidation costs the L1I up to about 15 lookup cycles.
-``INVALIDATE_ALL`` stays for software.
+to the L1I with the old data is discarded there under assumption 1 of
+`Assumptions on the L1I`_. While an invalidation is in progress,
+``dmd_ready`` and ``fill_ready`` are low, so each invalidation costs the L1I up
+to about 15 lookup cycles. ``INVALIDATE_ALL`` stays for software.
 
 
 Port Budgets
 ============
 
 Every port except the clocks and resets has a register next to its pin. The
-budgets count from the mean clock arrival at the block's registers, so the
-chip times a port against the clock at those registers and not at the clock
-pin. The table below gives the external delay that the chip may use, for
-inputs and outputs alike, at the slow corner (SS, 0.63 V, 100 C). The minimum
-delay of every port is 0 from the same point.
+budgets count from the mean clock arrival at the block's registers, which
+`Clock arrival`_ gives. The table below gives the external delay that the chip
+may use, for inputs and outputs alike, at the slow corner (SS, 0.63 V, 100 C).
+The minimum delay of each port is 0 from the same point.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +354,6 @@ on-chip variation allowance of 5% of the period and the external delay, as
 "Tours-IPB Specification", Timing Budget, derives it. Hold is checked with an
 uncertainty of 8 ps at the slow and fast corners.
 
-On the routed block of the run recorded in ``runs/signoff.csv`` (commit
-``2643f43``), from which the views of section 6 were written, and with
-sign-off parasitics, the mean clk_l2 arrival at the registers is 261.6 ps at
-the slow corner and 145.8 ps at the fast corner. The port registers lie within
-16.8 ps of that mean. The Liberty models carry this insertion delay in their arcs.
-
 
 Scan
 ====
@@ -290,7 +362,7 @@ Modes and chains
 ----------------
 
 The block has full scan with eight chains. In shift mode ``scan_mode`` and
-``scan_en`` are 1, both clocks run at 100 MHz, every clock gate is transparent
+``scan_en`` are 1, both clocks run at 100 MHz, the clock gates are transparent
 and both synchronized resets are held inactive. In functional mode both
 controls are 0. No capture mode is constrained.
 
@@ -302,12 +374,12 @@ pins are. After the clock tree is built each chain is walked again to keep its
 links on one clock leaf, with its first and last flops unchanged. The first
 stage of a synchronizer never ends a chain.
 
-Each link joins the QN output of a flop to the SI input of the next, so every
+Each link joins the QN output of a flop to the SI input of the next, so each
 flop inverts the bit that it passes on, and inverters added by timing repair
 on some links add to the count. A chain's output is the complement of its
 input when the number of inversions along it is odd. The table below gives
-each chain as traced from the netlist of the final layout (commit ``2643f43``)
-by ``checks/scan_chains.py``.
+each chain as ``checks/scan_chains.py`` traces it from the netlist of the
+hand-off layout. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table::
    :header-rows: 1
@@ -359,63 +431,83 @@ by ``checks/scan_chains.py``.
      - 84
      - same as the bit shifted in
 
-The chains hold 14,243 flops. Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``.
-
 Scan enable
 -----------
 
-``scan_en`` drives the SE pin of every scan flop and the test enable of the
+``scan_en`` drives the SE pin of each scan flop and the test enable of the
 clock gates through a tree of buffers behind the buffers at the pin. The
-stitch builds the tree with a
-buffer for each run of 24 flops along a chain and a buffer for each 24 of
-those, and timing repair has sized and split it since. ``scan_en`` and
-``scan_mode`` are timed at 40% of the shift period (4 ns), and the chip's
-distribution of these controls must fit the rest of that budget. In the
-sign-off functional mode both are held at 0.
+stitch builds the tree with a buffer for each run of 24 flops along a chain
+and a buffer for each 24 of those, and timing repair has sized and split it
+since. ``scan_en`` and ``scan_mode`` are timed at 40% of the shift period
+(4 ns), and the chip's distribution of these controls must fit the rest of
+that budget. In the sign-off functional mode both are held at 0.
 
 
-Supply Pins
-===========
+Supply Pins and IR Drop
+=======================
+
+Straps
+------
 
 The supply pins are the M7 straps of VDD and VSS. They run from the south edge
-to the north edge across the whole block, and the chip's grid can meet them only
-at those two ends, since the block has no layer above M7. Every strap must be
-fed at both ends. The table below gives the straps of the routed block of
-commit ``2643f43``, from which the views were written.
+to the north edge across the whole block, and the chip's grid can meet them
+only at those two ends, since the block has no layer above M7. The table
+below gives the straps of the hand-off layout, as its DEF and LEF hold them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - Item
-     - Value
-   * - Layer
+     - VDD
+     - VSS
+   * - Layer, direction
+     - M7, north to south
      - M7, north to south
    * - Width
      - 0.544 um
-   * - Pitch of a VDD and VSS pair
-     - 4.608 um, 30% of the M7 tracks
+     - 0.544 um
    * - Straps
-     - 46 VDD from x = 6.088 um, 47 VSS from x = 3.784 um
-   * - Ends
-     - y = 0 and y = 146.34 um
+     - 46
+     - 47
+   * - Centre of the first and last strap
+     - x = 6.088 and 213.448 um
+     - x = 3.784 and 215.752 um
+   * - Pitch
+     - 4.608 um
+     - 4.608 um
 
-The block's static IR limit of 2.5% on each rail counts from the strap ends. The
-drop of the chip's grid up to those ends adds to it, and must come out of the
-chip's own share of the supply budget. The table below gives the current of
-each strap from the edge-fed grid analysis (run record "Edge-Fed Grid Analysis
-at Floorplan"), at 0.63 V with 15.2 mW of macros and 15.0 mW of standard cells
-spread by area. The standard-cell power is an estimate from default activity,
-so these currents are estimates. Each rail carries 47.94 mA in all, at most
-1.205 mA in one strap and at most 0.66 mA at one end. That analysis ran on the
-floorplan of the trial netlist, with 45 straps of each net on a die 142.56 um
-tall, so the table has no row for the straps that the routed block has beyond
-those.
+The block must be placed so that a chip M7 strap of the same net continues
+each block strap beyond the south and north edges, and each strap must be fed
+at both ends. The abstract obstructs M1 to M7 over the whole die, so no chip
+wire passes over the block.
+
+Strap currents
+--------------
+
+The currents below are those of sign-off's ir check on the hand-off layout,
+which fed each rail at the ends of the M7 straps alone at 0.63 V. The loads
+were the power that sign-off measured on the testbench's workload in the line
+invalidation run, 20.675 mW in all. The nine macros draw 15.27 mW of it at the
+specification's figures and the standard cells 5.41 mW. The sentences and
+the table below are generated by ``python3 flow/strap_currents.py
+build/signoff_ir_b86095e`` from the current files of that check. Each row
+pairs a VDD strap with the VSS strap 2.304 um west of it, and the last VSS
+strap has no VDD partner.
+
+.. generated by flow/strap_currents.py from build/signoff_ir_b86095e
+
+VDD has 46 straps, which carry 32.82 mA in all, 15.30 mA at the south edge and
+17.52 mA at the north edge. One strap carries at most 0.841 mA, and one end at
+most 0.513 mA.
+
+VSS has 47 straps, which carry 32.82 mA in all, 15.15 mA at the south edge and
+17.67 mA at the north edge. One strap carries at most 0.838 mA, and one end at
+most 0.499 mA.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 16 14 14 14 14 14 14
 
    * - Pair
      - VDD x (um)
@@ -426,319 +518,374 @@ those.
      - VSS north (mA)
    * - 0
      - 6.088
-     - 0.475
-     - 0.543
+     - 0.268
+     - 0.331
      - 3.784
-     - 0.440
-     - 0.498
+     - 0.259
+     - 0.304
    * - 1
      - 10.696
-     - 0.470
-     - 0.540
+     - 0.264
+     - 0.323
      - 8.392
-     - 0.437
-     - 0.500
+     - 0.256
+     - 0.306
    * - 2
      - 15.304
-     - 0.476
-     - 0.551
+     - 0.266
+     - 0.332
      - 13.000
-     - 0.440
-     - 0.510
+     - 0.255
+     - 0.313
    * - 3
      - 19.912
-     - 0.489
-     - 0.567
+     - 0.271
+     - 0.353
      - 17.608
-     - 0.450
-     - 0.528
+     - 0.258
+     - 0.326
    * - 4
      - 24.520
-     - 0.499
-     - 0.568
+     - 0.273
+     - 0.363
      - 22.216
-     - 0.465
-     - 0.546
+     - 0.263
+     - 0.342
    * - 5
      - 29.128
-     - 0.510
-     - 0.568
+     - 0.279
+     - 0.382
      - 26.824
-     - 0.484
-     - 0.559
+     - 0.270
+     - 0.360
    * - 6
      - 33.736
-     - 0.520
-     - 0.571
+     - 0.286
+     - 0.404
      - 31.432
-     - 0.506
-     - 0.564
+     - 0.279
+     - 0.382
    * - 7
      - 38.344
-     - 0.527
-     - 0.577
+     - 0.293
+     - 0.421
      - 36.040
-     - 0.531
-     - 0.575
+     - 0.293
+     - 0.406
    * - 8
      - 42.952
-     - 0.531
-     - 0.587
+     - 0.301
+     - 0.441
      - 40.648
-     - 0.527
-     - 0.574
+     - 0.297
+     - 0.424
    * - 9
      - 47.560
-     - 0.534
-     - 0.603
+     - 0.311
+     - 0.468
      - 45.256
-     - 0.521
-     - 0.582
+     - 0.301
+     - 0.443
    * - 10
      - 52.168
-     - 0.535
-     - 0.618
+     - 0.320
+     - 0.503
      - 49.864
-     - 0.518
-     - 0.596
+     - 0.307
+     - 0.464
    * - 11
      - 56.776
-     - 0.529
-     - 0.628
+     - 0.323
+     - 0.512
      - 54.472
-     - 0.518
-     - 0.613
+     - 0.313
+     - 0.484
    * - 12
      - 61.384
-     - 0.529
-     - 0.634
+     - 0.328
+     - 0.513
      - 59.080
-     - 0.521
-     - 0.630
+     - 0.320
+     - 0.497
    * - 13
      - 65.992
-     - 0.534
-     - 0.635
+     - 0.333
+     - 0.502
      - 63.688
-     - 0.531
-     - 0.645
+     - 0.329
+     - 0.499
    * - 14
      - 70.600
-     - 0.541
-     - 0.635
+     - 0.339
+     - 0.486
      - 68.296
-     - 0.548
-     - 0.657
+     - 0.343
+     - 0.495
    * - 15
      - 75.208
-     - 0.551
-     - 0.636
+     - 0.344
+     - 0.475
      - 72.904
-     - 0.547
-     - 0.644
+     - 0.341
+     - 0.478
    * - 16
      - 79.816
-     - 0.564
-     - 0.638
+     - 0.351
+     - 0.472
      - 77.512
-     - 0.551
-     - 0.636
+     - 0.342
+     - 0.465
    * - 17
      - 84.424
-     - 0.570
-     - 0.633
+     - 0.354
+     - 0.464
      - 82.120
-     - 0.556
-     - 0.629
+     - 0.344
+     - 0.455
    * - 18
      - 89.032
-     - 0.568
-     - 0.620
+     - 0.354
+     - 0.443
      - 86.728
-     - 0.563
-     - 0.621
+     - 0.347
+     - 0.443
    * - 19
      - 93.640
-     - 0.566
-     - 0.610
+     - 0.356
+     - 0.423
      - 91.336
-     - 0.570
-     - 0.616
+     - 0.351
+     - 0.431
    * - 20
      - 98.248
-     - 0.564
-     - 0.603
+     - 0.358
+     - 0.406
      - 95.944
-     - 0.579
-     - 0.617
+     - 0.357
+     - 0.420
    * - 21
      - 102.856
-     - 0.562
-     - 0.598
+     - 0.360
+     - 0.393
      - 100.552
-     - 0.585
-     - 0.618
+     - 0.365
+     - 0.411
    * - 22
      - 107.464
-     - 0.559
-     - 0.596
+     - 0.362
+     - 0.384
      - 105.160
-     - 0.568
-     - 0.600
+     - 0.356
+     - 0.397
    * - 23
      - 112.072
-     - 0.553
-     - 0.597
+     - 0.369
+     - 0.387
      - 109.768
-     - 0.553
-     - 0.591
+     - 0.355
+     - 0.388
    * - 24
      - 116.680
-     - 0.533
-     - 0.588
+     - 0.365
+     - 0.377
      - 114.376
-     - 0.536
-     - 0.584
+     - 0.353
+     - 0.382
    * - 25
      - 121.288
-     - 0.514
-     - 0.574
+     - 0.360
+     - 0.368
      - 118.984
-     - 0.519
-     - 0.579
+     - 0.351
+     - 0.377
    * - 26
      - 125.896
-     - 0.502
-     - 0.564
+     - 0.356
+     - 0.362
      - 123.592
-     - 0.507
-     - 0.573
+     - 0.349
+     - 0.373
    * - 27
      - 130.504
-     - 0.497
-     - 0.556
+     - 0.352
+     - 0.356
      - 128.200
-     - 0.506
-     - 0.571
+     - 0.348
+     - 0.371
    * - 28
      - 135.112
-     - 0.499
-     - 0.550
+     - 0.351
+     - 0.350
      - 132.808
-     - 0.506
-     - 0.563
+     - 0.347
+     - 0.367
    * - 29
      - 139.720
-     - 0.506
-     - 0.546
+     - 0.351
+     - 0.346
      - 137.416
-     - 0.502
-     - 0.547
+     - 0.339
+     - 0.358
    * - 30
      - 144.328
-     - 0.520
-     - 0.546
+     - 0.355
+     - 0.350
      - 142.024
-     - 0.507
-     - 0.538
+     - 0.337
+     - 0.351
    * - 31
      - 148.936
-     - 0.524
-     - 0.539
+     - 0.353
+     - 0.342
      - 146.632
-     - 0.517
-     - 0.533
+     - 0.337
+     - 0.347
    * - 32
      - 153.544
-     - 0.528
-     - 0.533
+     - 0.351
+     - 0.336
      - 151.240
-     - 0.527
-     - 0.533
+     - 0.338
+     - 0.343
    * - 33
      - 158.152
-     - 0.529
-     - 0.528
+     - 0.350
+     - 0.332
      - 155.848
-     - 0.539
-     - 0.536
+     - 0.339
+     - 0.340
    * - 34
      - 162.760
-     - 0.528
-     - 0.521
+     - 0.349
+     - 0.328
      - 160.456
-     - 0.550
-     - 0.543
+     - 0.349
+     - 0.340
    * - 35
      - 167.368
-     - 0.526
-     - 0.514
+     - 0.349
+     - 0.324
      - 165.064
-     - 0.545
-     - 0.536
+     - 0.344
+     - 0.334
    * - 36
      - 171.976
-     - 0.524
-     - 0.504
+     - 0.349
+     - 0.322
      - 169.672
-     - 0.533
-     - 0.517
+     - 0.338
+     - 0.326
    * - 37
      - 176.584
-     - 0.519
-     - 0.490
+     - 0.352
+     - 0.326
      - 174.280
-     - 0.523
-     - 0.498
+     - 0.335
+     - 0.321
    * - 38
      - 181.192
-     - 0.495
-     - 0.458
+     - 0.347
+     - 0.318
      - 178.888
-     - 0.510
-     - 0.474
+     - 0.333
+     - 0.317
    * - 39
      - 185.800
-     - 0.474
-     - 0.432
+     - 0.343
+     - 0.314
      - 183.496
-     - 0.493
-     - 0.449
+     - 0.330
+     - 0.316
    * - 40
      - 190.408
-     - 0.456
-     - 0.413
+     - 0.338
+     - 0.312
      - 188.104
-     - 0.478
-     - 0.429
+     - 0.327
+     - 0.315
    * - 41
      - 195.016
-     - 0.442
-     - 0.400
+     - 0.335
+     - 0.311
      - 192.712
-     - 0.471
-     - 0.421
+     - 0.329
+     - 0.318
    * - 42
      - 199.624
-     - 0.431
-     - 0.392
+     - 0.333
+     - 0.311
      - 197.320
-     - 0.454
-     - 0.408
+     - 0.319
+     - 0.314
    * - 43
      - 204.232
-     - 0.425
-     - 0.389
+     - 0.332
+     - 0.314
      - 201.928
-     - 0.446
-     - 0.403
+     - 0.310
+     - 0.310
    * - 44
      - 208.840
-     - 0.425
-     - 0.390
+     - 0.334
+     - 0.319
      - 206.536
-     - 0.460
-     - 0.415
+     - 0.305
+     - 0.307
+   * - 45
+     - 213.448
+     - 0.332
+     - 0.318
+     - 211.144
+     - 0.301
+     - 0.305
+   * - 46
+     -
+     -
+     -
+     - 215.752
+     - 0.293
+     - 0.301
+
+IR-drop share
+-------------
+
+In a hierarchy the drops of the levels add, so the chip's static IR budget is
+shared out between the chip's grid and the block. The block's limit is 2.5%
+of each rail, counted from the ends of the M7 straps. The chip must reserve
+that 2.5% for the block and hold the drop of the chip grid, from its supply to
+the strap ends, to the rest of its budget. The table below gives the drop that
+sign-off's ir check measured on the hand-off layout at the power of
+`Strap currents`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Limit
+     - Worst drop
+     - Average drop
+   * - VDD
+     - 2.5% (15.75 mV)
+     - 12.2 mV (1.93%)
+     - 5.81 mV
+   * - VSS
+     - 2.5% (15.75 mV)
+     - 12.1 mV (1.91%)
+     - 5.78 mV
+
+The chip should budget the block at its limit and not at the measured drop,
+because the measured drop follows the workload's activity and the macros'
+stated power, and a later layout may use the margin. The chip's drop is
+counted to the worst of the strap ends. The block's figure holds all ends at
+one voltage, and with unequal ends no point in the block is worse than the
+worst end by more than the block's drop. A difference between the south
+and north edges also drives current through the block. One M7 strap measures
+about 108 ohm end to end (269 squares at the platform's 0.401 ohm a square),
+so the 46 VDD straps alone conduct about 0.43 mA for each millivolt between
+the edges. The chip's analysis should therefore model the straps, or keep the
+two edges close.
+
 
 Hand-off Views
 ==============
@@ -799,8 +946,8 @@ derate the models came within 5.3 ps of sign-off's port slack at SS and FF,
 and read the hold of outputs up to 3.6 ps better than sign-off (run record
 "Hand-off Views of the Routed Block"). ``rst_l2_n`` and ``presetn`` carry setup
 and hold arcs to their first synchronizer flops, which the level above should
-replace by the bound of section 1 on the reset pins. No shift-mode timing model
-is written.
+replace by the bound on the reset pins given in `Resets`_. No shift-mode
+timing model is written.
 
 The platform gives one set of extraction rules, so the three SPEF files hold
 the same parasitics. The macros have a typical timing view only, which serves
@@ -809,23 +956,102 @@ timing models passes through a macro, since every port has a register next to
 its pin.
 
 
+Stack Script
+============
+
+The M1 to M7 platform is derived from an installed ASAP7 platform of
+OpenROAD-flow-scripts by ``setup/derive_platform.tcl``, which needs only
+tclsh. The chip team runs it on its copy of the kit as follows.
+
+.. code-block:: sh
+
+   FLOW_HOME=/path/to/flow tclsh setup/derive_platform.tcl /path/to/asap7_m7
+
+The script reads the kit from ``$FLOW_HOME/platforms/asap7`` and writes the
+derived platform to the folder given, which it deletes first. Without
+``FLOW_HOME`` it reads ``/opt/orfs/flow``, and without a folder it writes
+``build/platform/asap7_m7`` in the checkout, which the flow takes as its
+``PLATFORM_DIR``. ``make platform FLOW_HOME=/path/to/flow`` runs it into that
+default folder. Make reruns the script only when the script has changed or its
+output is missing, so ``build/platform`` must be removed after ``FLOW_HOME``
+is changed.
+
+The derived folder is a copy of the kit's platform with the changes of the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change
+   * - ``lef/asap7_tech_1x_m7.lef``
+     - replaces ``asap7_tech_1x_201209.lef``, without the layers V7, M8, V8,
+       M9, V9 and Pad and the vias and via rules that touch them (VIA78,
+       VIA89, VIA9Pad, M8_M7, M9_M8, Pad_M9)
+   * - ``setRC.tcl``
+     - no layer RC for the removed layers
+   * - ``openRoad/make_tracks.tcl``
+     - no routing tracks on the removed layers
+   * - ``config.mk``
+     - ``TECH_LEF`` names the derived LEF, and ``MAX_ROUTING_LAYER`` is fixed
+       at M7
+   * - ``KLayout/asap7.lyt``
+     - base path and LEF file in the derived folder, and no layer map entry or
+       connection of the removed layers
+   * - ``KLayout/asap7.lyp``
+     - no display entries for GDS layers 75 to 95
+   * - ``macros/*.lib``
+     - new copies of the three macros' Liberty without internal power and
+       with zero leakage, timing unchanged
+
+The script stops with an error when one of its edits finds no match or more
+than one in the kit, when a macro Liberty does not strip cleanly, or when a
+set-up file still names a removed layer, so a changed kit cannot give a partly
+cut platform. ``make check-stack`` then checks that the derived technology LEF
+ends at M7. The macro Liberty copies serve the block's power and IR
+analysis, which adds the stated power of each macro. The chip's power analysis
+must therefore read the kit's macro Liberty, or add the macro power itself.
+
+At commit ``89db956`` the script was run on a copy of the installed kit under
+another ``FLOW_HOME``. The platform that it gave differs from the one derived
+from the installed kit only in the paths written into ``config.mk`` and
+``asap7.lyt``, and ``checks/check_stack_lef.tcl`` printed
+``check_stack_lef: PASS, 14 routing and cut layers, V0 to M7`` on its LEF.
+
+
 Open Items
 ==========
 
-The items below are open after the sign-off run recorded in
-``runs/signoff.csv``.
+The items below are open on the hand-off layout. Those of the block are kept
+with their figures in ``signoff/pending``.
 
-1. The strap currents of section 5 come from the grid estimate at 15 mW of
-   standard-cell power. Sign-off's power check on the workload run gave
-   20.7 mW in all, 15.3 mW of it in the macros at the specification's figures,
-   so the cells drew about 5.4 mW and the table overstates the currents.
-2. No capture mode is constrained, so capture cycles with ``scan_mode`` = 1
-   and ``scan_en`` = 0 are not timed.
-3. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
-   vias of the GDS to the cells' pins and takes the macros as their LEF pins,
-   and its DRC deck runs on a sample of the die's windows.
-4. The macros have typical timing views only, so every path through them is
-   an estimate.
-5. The latency bound of 6 cycles from lookup to promotion holds only while the
+1. Under the current sign-off limits the goal of 1,000 filter decisions per
+   1,000 cycles fails. In the line invalidation run the filter decided 491,
+   because one single-port counter macro cannot give a read to each candidate
+   and also take the training writes. The block is therefore not signed off.
+2. In the line invalidation run the testbench's inclusion run measured 620
+   promotions per 1,000 cycles while unreferenced victims were cascaded,
+   against one a cycle, because victim reads share the one bank read per
+   cycle.
+3. The latency bound of 6 cycles from lookup to promotion holds only while the
    L2 returns each credit within 4 cycles of taking a line. A later return
    delays promotions but loses none.
+4. The block is larger than the requirements' estimate of about 50,000
+   cells, with ``OPT_ENTRIES`` at 24. Global routing leaves 27 gcell edges
+   over their derated capacity, and repair leaves 3,341 small cells that the
+   flow's cell list bars. Detailed routing has no violation, and no sign-off
+   check objects to either.
+5. No capture mode is constrained, so capture cycles with ``scan_mode`` = 1
+   and ``scan_en`` = 0 are not timed.
+6. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
+   vias of the GDS to the cells' pins and takes the macros as their LEF pins,
+   and its DRC deck runs on a sample of the die's windows.
+7. The macros have typical timing views only, so every path through them is
+   an estimate. Their power in the IR analysis is the specification's figure,
+   not a measurement, so the strap currents and drops are estimates too.
+8. No shift-mode timing model is written, and DRC and LVS were not run on the
+   views GDS, whose macro cells are abstracts (`Hand-off Views`_).
+9. The kit gives no current density limits, so the strap currents were not
+   judged for electromigration. The chip must check the current at each
+   strap end against its current density rules.
