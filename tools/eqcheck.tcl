@@ -50,9 +50,13 @@ foreach macro {fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
 set library_words {}
 foreach library $libraries { lappend library_words --lib $library }
 set sources [lsort [glob [file join $repository rtl *.sv]]]
+set parameter_words {}
+if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
+    set parameter_words [list -G OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)]
+}
 
 # A reference that cannot be written ends the job as eqcheck ends a refused one
-if {[catch {exec $gatesyn ref --top tours_ipb {*}$library_words --ignore-assertions \
+if {[catch {exec $gatesyn ref --top tours_ipb {*}$library_words {*}$parameter_words --ignore-assertions \
         --remove-port scan_out --findings [file join $work in ref.findings] \
         -o [file join $work in ref.v] {*}$sources >@ stdout 2>@ stderr}]} {
     exit 4

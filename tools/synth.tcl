@@ -12,7 +12,9 @@ if {[llength $argv] > 1} { set output_dir [file normalize [lindex $argv 1]] }
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
 
-set_thread_count 4
+set threads 4
+if {[info exists env(SYNTH_THREADS)] && $env(SYNTH_THREADS) ne ""} { set threads $env(SYNTH_THREADS) }
+set_thread_count $threads
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -69,6 +71,11 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Design and constraints
 # ------------------------------------------------------------------------------
+# A size trial may set OPT_ENTRIES on the top, while the RTL default stays
+if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
+    read_rtl -parameter OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)
+    puts "synth: OPT_ENTRIES $env(SYNTH_OPT_ENTRIES)"
+}
 read_rtl -top tours_ipb -ignore_assertions [lsort [glob [file join $repository rtl *.sv]]]
 read_sdc -read_dir /opt/signoff [file join $repository constraints func.sdc]
 

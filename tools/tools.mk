@@ -13,6 +13,12 @@ export GATESYN EQCHECK POPPY OPENROAD_EXE
 PLATFORM_OUT  ?= build/platform/asap7_m7
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tours_ipb.synth.v
+SYNTH_THREADS ?= 4
+
+# OPT_ENTRIES for a size trial. Empty keeps the RTL default, and a value is
+# given to the equivalence reference too.
+SYNTH_OPT_ENTRIES ?=
+export SYNTH_OPT_ENTRIES
 
 .PHONY: synth equivalence check-tools
 
@@ -23,10 +29,15 @@ synth: $(SYNTH_NETLIST)
 
 $(eval $(call content_stamp,synth,tools/synth.tcl constraints/func.sdc $(sort $(wildcard rtl/*.sv))))
 
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
+# The trial value is a stamp of its own, so that a change of it redoes synthesis
+$(STAMP_DIR)/synth_parameters.txt: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@echo "OPT_ENTRIES=$(SYNTH_OPT_ENTRIES)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha $(STAMP_DIR)/synth_parameters.txt $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-6]\])' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/reports/classes.txt
