@@ -15,6 +15,7 @@ set stages  [expr {$argc > 1 ? [lindex $argv 1] : ""}]
 set work    [file join $repository build synth eqcheck]
 if {$argc > 2} { set work [lindex $argv 2] }
 set budget  [expr {[info exists env(EQCHECK_BUDGET_S)] ? $env(EQCHECK_BUDGET_S) : 3600}]
+set threads [expr {[info exists env(EQCHECK_THREADS)] ? $env(EQCHECK_THREADS) : 4}]
 set gatesyn [expr {[info exists env(GATESYN)] ? $env(GATESYN) : "gatesyn"}]
 set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
 
@@ -114,7 +115,8 @@ set job [string map [list \
     GOLDEN_X $golden_x \
     HINTS $hints \
     IGNORED_CELLS "\[[join [lmap master $physical {string cat ' $master '}] {, }]\]" \
-    BUDGET_WALL_S $budget] [read $channel]]
+    BUDGET_WALL_S $budget \
+    THREADS $threads] [read $channel]]
 close $channel
 set channel [open [file join $work job.yaml] w]
 puts -nonewline $channel $job
