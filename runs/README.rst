@@ -80,6 +80,15 @@ macros.
      - 27 edges
      - 0
      - 9,531, 57,579
+   * - cell classes
+     - ``197e962``
+     - detailed routing
+     - +14.3 (global routing)
+     - 0
+     - +7.8 (global routing)
+     - 23 edges
+     - 0
+     - 9,597, 56,262
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -92,6 +101,7 @@ Record                             Subject
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
+``opt_entries.rst``                cells by class, inverted registers, ``OPT_ENTRIES``
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
