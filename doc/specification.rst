@@ -15,16 +15,22 @@ indexed by the PC that triggered each prefetch, drops candidates whose PC has
 produced unused prefetches.
 
 The block is implemented flat, as one level with top module ``tours_ipb``, on
-ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds about 50,000
-cells and nine SRAM macros. The ports, registers, counters and every rule that
-is visible at them are given in the document "Tours-IPB Ports and Registers".
+ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds nine SRAM
+macros and about 50,600 cells after placement, which the clock tree and hold
+repair take to about 56,300 (section 11.1). The ports, registers, counters and
+every rule that is visible at them are given in the document "Tours-IPB Ports
+and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
-from a sign-off report, a review or a failing test. It has changed twice since,
-in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design Review", and in
+from a sign-off report, a review or a failing test. It has changed three times
+since, in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design Review", in
 commit ``64b5da2`` for the line invalidation from the L2 (rule 12 of
 "Arbitration and Ordering"), because a stale line could otherwise be cascaded
-into the L2 after a store.
+into the L2 after a store, and in commits ``93726cc`` and ``197e962``, which
+hold the wide port registers, the event counters and the line flags inverted.
+The kit's flops have an inverting output only, and with these changes the
+inverters at flop outputs and into flop D of the placed block fell from 6,238
+to 3,308 (run record "Cell Classes and OPT_ENTRIES").
 
 
 Design Overview
@@ -56,8 +62,7 @@ The table below gives the block's main parameters.
    * - Buffer
      - 8 KiB, 4 ways, 32 sets, 64-byte lines
    * - Outstanding prefetches (``OPT_ENTRIES``)
-     - 24, kept after synthesis, since the block places at 46,681 cells
-       and routes at about 50,000 (section 11.1)
+     - 24, since it places the block nearest 50,000 cells (section 11.1)
    * - Filter
      - 4,096 2-bit counters
    * - Cascade credits (``CASC_CREDITS``)
@@ -757,12 +762,61 @@ uses.
 
 The floorplan run rounds the core to whole rows and sites, 207.36 by 138.24 um
 (512 rows of 3,840 sites) inside a die of 213.84 by 142.56 um, which gives a
-utilization of 47.8%. The netlist of that run has 40,940 standard cells, the
-placed block 46,681 (run record "Edge-Fed Grid Analysis at Floorplan"), and
-the routed block of the run recorded in "Hold Repair After the Clock Tree
-Step" 50,599, of which 3,391 are hold cells and 1,839 port buffers. The hold
-buffers beside the macros and a buffer at every port count in the placed size,
-and the block stays near 50,000 cells with ``OPT_ENTRIES`` at 24.
+utilization of 47.8%.
+
+The block with ``OPT_ENTRIES`` at 24 places at 50,562 cells and routes at
+56,262, with taps, fill and decap left out and the macros counted (RTL of
+``197e962``, run record "Cell Classes and OPT_ENTRIES"). The table below gives
+both counts by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Class
+     - Placed
+     - Routed
+   * - Flops
+     - 14,243
+     - 14,243
+   * - Clock gates
+     - 217
+     - 217
+   * - Other logic
+     - 22,880
+     - 23,066
+   * - Inverters at flop outputs
+     - 3,036
+     - 2,997
+   * - Inverters into flop D
+     - 272
+     - 272
+   * - Port buffers
+     - 1,903
+     - 1,903
+   * - Repair buffers and inverters, scan enable tree
+     - 6,203
+     - 5,779
+   * - Clock tree buffers
+     -
+     - 771
+   * - Hold buffers
+     -
+     - 5,214
+   * - Other inverters, buffers and ties
+     - 1,799
+     - 1,791
+   * - Macros
+     - 9
+     - 9
+   * - Total
+     - 50,562
+     - 56,262
+
+The placed block is 1.1% over 50,000 cells. Each outstanding entry adds about
+320 placed cells, so 16 entries give 47,713 and 32 give 52,794. Hold and port
+buffers came to 7,117 cells against the 5,000 planned, and the clock tree adds
+771, which puts the routed block 12.5% over 50,000.
 
 Macro placement
 ---------------
