@@ -9,8 +9,6 @@ import os
 import re
 import sys
 
-OUTPUT_NAMES_OF_MACROS = ("rd_out",)
-
 # Instance name prefixes of the cells that the layout steps insert
 INSERTED_PREFIXES = (
     ("clock tree", ("clkbuf_", "clkload", "delaybuf_", "cts_")),
