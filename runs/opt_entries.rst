@@ -305,8 +305,11 @@ The following was not run or not checked in this record:
 - Equivalence was proved on the synthesized netlist at 24 after each change,
   and on the placed netlist of ``197e962`` at 24. The netlists at 16 and 32
   were not proved.
-- No ECO round, sign-off run or project check was made on the new layouts.
-  Their slack figures are the flow's own, with its estimated parasitics.
+- The placement of ``197e962`` at 24 passed the floorplan and scan check
+  (``make pnr-check``) and sign-off's early run on its DEF (placement,
+  constrained, exceptions and sdc). No ECO round, whole sign-off run or other
+  project check was made on the new layouts, and their slack figures are the
+  flow's own, with its estimated parasitics.
 - The placement of ``93726cc`` alone missed setup by 54.8 ps at the ideal
   clock, on the select from ``u_demand.ready_q`` into the cascade port
   register, while the same select tree had one gate less than before. The
