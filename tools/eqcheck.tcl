@@ -15,6 +15,7 @@ set stages  [expr {$argc > 1 ? [lindex $argv 1] : ""}]
 set work    [file join $repository build synth eqcheck]
 if {$argc > 2} { set work [lindex $argv 2] }
 set budget  [expr {[info exists env(EQCHECK_BUDGET_S)] ? $env(EQCHECK_BUDGET_S) : 3600}]
+set threads [expr {[info exists env(EQCHECK_THREADS)] ? $env(EQCHECK_THREADS) : 4}]
 set gatesyn [expr {[info exists env(GATESYN)] ? $env(GATESYN) : "gatesyn"}]
 set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
 
@@ -50,9 +51,13 @@ foreach macro {fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
 set library_words {}
 foreach library $libraries { lappend library_words --lib $library }
 set sources [lsort [glob [file join $repository rtl *.sv]]]
+set parameter_words {}
+if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
+    set parameter_words [list -G OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)]
+}
 
 # A reference that cannot be written ends the job as eqcheck ends a refused one
-if {[catch {exec $gatesyn ref --top tours_ipb {*}$library_words --ignore-assertions \
+if {[catch {exec $gatesyn ref --top tours_ipb {*}$library_words {*}$parameter_words --ignore-assertions \
         --remove-port scan_out --findings [file join $work in ref.findings] \
         -o [file join $work in ref.v] {*}$sources >@ stdout 2>@ stderr}]} {
     exit 4
@@ -110,7 +115,8 @@ set job [string map [list \
     GOLDEN_X $golden_x \
     HINTS $hints \
     IGNORED_CELLS "\[[join [lmap master $physical {string cat ' $master '}] {, }]\]" \
-    BUDGET_WALL_S $budget] [read $channel]]
+    BUDGET_WALL_S $budget \
+    THREADS $threads] [read $channel]]
 close $channel
 set channel [open [file join $work job.yaml] w]
 puts -nonewline $channel $job
