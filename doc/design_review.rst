@@ -339,8 +339,9 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        1,000 cycles were measured. With unreferenced victims cascaded at the
        same time, promotions and victims share the cascade port and the bank
        read, so together they are bounded by one per cycle. They reached 845
-       per 1,000 cycles (620 promotions), and 943 (668 promotions) after the
-       low-priority credit rule of ``e4eec5c``. This is listed.
+       per 1,000 cycles (620 promotions), 943 (668 promotions) after the
+       low-priority credit rule of ``e4eec5c``, and 997 (952 promotions)
+       with the fourth cascade slot of ``25a0f78``, which fills the port.
      - ``+test=inclusion``
    * - A6
      - An aged victim read or low-priority line takes the bank read or the

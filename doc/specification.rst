@@ -46,6 +46,10 @@ changes since then and the reason for each.
        held inverted. The kit's flops have an inverting output only, and the
        inverters at flop outputs and into flop D of the placed block fell
        from 6,238 to 3,308 (run record "Cell Classes and OPT_ENTRIES")
+   * - ``25a0f78``
+     - a fourth cascade slot, for the inclusion run, in which promotions and
+       victims left the cascade port idle in one cycle of about 18 (section
+       7.2)
 
 
 Design Overview
@@ -125,7 +129,7 @@ modules.
        update
    * - Promotion and cascade queues
      - promotion buffer of 6 lines behind the output register (request and
-       grant), 3 cascade slots for victims, credit claims and slot
+       grant), 4 cascade slots for victims, credit claims and slot
        reservation, data-bank arbitration
    * - APB registers
      - control, threshold, probe rate, commands, status, counter snapshot, and
@@ -503,14 +507,13 @@ a cycle without a promoted line, so with credits returned within 4 cycles a
 low-priority line never waits at the head of the cascade buffer, and only
 victim reads age.
 
-The inclusion run reaches 943 per 1,000 cycles against that bound (commit
-``e4eec5c``). The rest are bank cycles in which none of the 3 cascade slots
-waits for its read. A slot freed by a send is claimed in the next cycle and read
-in the one after, so each round of about 18 cycles, in which hits stream
-until a victim read ages and holds ``dmd_ready`` low, leaves about one bank
-cycle unused. A trial copy of the RTL with a fourth slot reached 998 in the
-same run but synthesized to about 660 more cells (run record "Promotions While
-Victims Cascade"), so the block keeps three.
+The inclusion run reaches 997 per 1,000 cycles against that bound, with 952
+promotions (commit ``25a0f78``), so the port is full and the promotion rate
+is the interface's bound less the victims' share. With 3 cascade slots it
+reached 943, because a slot freed by a send is claimed in the next cycle and
+read in the one after, so each round of about 18 cycles left one bank cycle
+with no slot waiting for its read. The fourth slot covers that cycle, for
+about 660 more cells (run record "Promotions While Victims Cascade").
 
 Figures
 -------
@@ -555,7 +558,7 @@ configuration.
 Other runs print the figures below, which the directed cases of the design
 review need. The values are those of the testbench at commit ``2643f43``,
 except the inclusion run's figures with victims, which are those of commit
-``e4eec5c``.
+``25a0f78``.
 
 .. list-table::
    :header-rows: 1
@@ -573,12 +576,12 @@ except the inclusion run's figures with victims, which are those of commit
    * - ``sustained_promotions_with_victims_per_kcycle``
      - inclusion
      - the same while unreferenced victims are cascaded
-     - 668
+     - 952
    * - ``sustained_promotions_and_victims_per_kcycle``
      - inclusion
      - promotions plus low-priority cascades per 1,000 cycles in the same
        window, which is the load of the cascade port (bound 1,000)
-     - 943
+     - 997
    * - ``aged_lookup_promote_cycles``
      - inclusion
      - largest lookup-to-``prom_valid`` latency while victim reads have aged
