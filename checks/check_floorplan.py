@@ -7,6 +7,7 @@ import argparse
 import math
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -214,33 +215,69 @@ def check_settings(config):
             miss(f"{name} is {found}, not {value}")
 
 
-def check_utilization(design, masters, netlist_path, config):
-    units = design["units"]
-    target = float(read_setting(config, r"^export\s+FLOORPLAN_UTILIZATION\s*=\s*(\S+)"))
-    area = 0.0
-    for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", Path(netlist_path).read_text(), re.M):
-        if master in masters:
-            width, height = masters[master]["size"]
-            area += width * height
-    rows = design["rows"]
-    x0 = min(row[0] for row in rows)
-    y0 = min(row[1] for row in rows)
-    x1 = max(row[0] + row[2] * row[3] for row in rows)
-    y1 = max(row[1] for row in rows) + row_height(design)
-    core = (x1 - x0) * (y1 - y0) / units / units
-    utilization = 100.0 * area / core
-    if abs(utilization - target) <= 1.0:
-        passed(f"utilization at floorplan {utilization:.1f}% (target {target:g}%)")
-    else:
-        miss(f"utilization at floorplan {utilization:.1f}%, target {target:g}%")
+def read_outline(path):
+    outline = {}
+    for name in ("die_area", "core_area"):
+        values = read_setting(path, rf"^set\s+{name}\s+\{{([^}}]*)\}}")
+        outline[name] = [round(float(value) * 1000) for value in values.split()] if values else None
+    return outline
 
+
+def core_of(design):
+    rows = design["rows"]
+    return [min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[3] for row in rows),
+            max(row[1] for row in rows) + row_height(design)]
+
+
+def check_outline(design, core, outline, limits):
+    units = design["units"]
     die = design["die"]
+    rows = design["rows"]
+    if None in outline.values():
+        miss("no die_area or core_area in the floorplan script")
+        return
+
+    frozen = [value * units // 1000 for value in outline["die_area"]]
+    if die == frozen:
+        passed(f"die {die[2] / units:.3f} x {die[3] / units:.3f} um, the frozen outline")
+    else:
+        miss(f"die {[value / units for value in die]} um, frozen outline "
+             f"{[value / units for value in frozen]}")
+
+    frozen = [value * units // 1000 for value in outline["core_area"]]
+    if core == frozen:
+        passed(f"rows fill the frozen core, {len({row[1] for row in rows})} rows")
+    else:
+        miss(f"rows span {[value / units for value in core]} um, frozen core "
+             f"{[value / units for value in frozen]}")
+
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     if abs(ratio - 1.5) <= 0.01:
         passed(f"die {ratio:.3f}:1, long sides north and south")
     else:
         miss(f"die aspect {ratio:.3f}, not 3:2 with long sides north and south")
-    return (x0, y0, x1, y1)
+
+    goals = [goal for goal in tomllib.loads(Path(limits).read_text()).get("goal", [])
+             if goal.get("figure") == "die_area_um2"]
+    area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+    if not goals:
+        miss(f"no die_area_um2 goal in {limits}")
+    elif area <= goals[0]["max"]:
+        passed(f"die area {area:,.0f} um2 (limit {goals[0]['max']:,})")
+    else:
+        miss(f"die area {area:,.0f} um2 over the limit of {goals[0]['max']:,}")
+
+
+def report_utilization(design, masters, netlist_path, core):
+    units = design["units"]
+    area = 0.0
+    for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", Path(netlist_path).read_text(), re.M):
+        if master in masters:
+            width, height = masters[master]["size"]
+            area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
+    print(f"note  netlist cells and macros take {100.0 * area / core_area:.1f}% of the core")
 
 
 def row_height(design):
@@ -346,6 +383,9 @@ def check_macros(design, masters, core, keep_outs):
 
     tag_boxes = sorted(tags, key=lambda box: box[2])
     gaps = [(a, b) for a, b in zip(tag_boxes, tag_boxes[1:]) if b[2] - a[4] > units]
+    if keep_outs is None:
+        print("note  keep-outs not checked, since no floorplan DEF was given")
+        return
     fronts = [(a, banks["p0lo"][3], b, banks["p0lo"][5]) for a, b in channels]
     fronts += [(a[4], a[3], b[2], a[5]) for a, b in gaps]
     if filters:
@@ -438,11 +478,13 @@ def check_chains(design, masters):
 def main():
     parser = argparse.ArgumentParser(description="Placed layout against floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the keep-outs")
+    parser.add_argument("--netlist", help="synthesized netlist, for the utilization")
     parser.add_argument("--platform", required=True, help="platform folder with lef/")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
+    parser.add_argument("--outline", default="flow/floorplan.tcl")
+    parser.add_argument("--limits", default="signoff/tours_ipb.limits.toml")
     args = parser.parse_args()
 
     lef_dir = Path(args.platform) / "lef"
@@ -453,9 +495,12 @@ def main():
     design = read_def(args.def_file)
 
     check_settings(args.config)
-    core = check_utilization(design, masters, args.netlist, args.config)
+    core = core_of(design)
+    check_outline(design, core, read_outline(args.outline), args.limits)
+    if args.netlist:
+        report_utilization(design, masters, args.netlist, core)
     check_pins(design)
-    keep_outs = read_def(args.floorplan)["keep_outs"]
+    keep_outs = read_def(args.floorplan)["keep_outs"] if args.floorplan else None
     check_macros(design, masters, core, keep_outs)
     check_straps(design, args.pdn, tech_lef)
     check_chains(design, masters)

@@ -8,7 +8,7 @@ Tours-IPB Integration Notes
 Tours-IPB is the L2-side instruction prefetch buffer of one server core, and
 the server die carries one instance for each core. It is a flat hard block of
 about 50,000 standard cells and nine SRAM macros on ASAP7 with the metal stack
-cut to M1 to M7. The die is 213.84 by 142.56 um. The L1I connects on the north
+cut to M1 to M7. The die is 219.51 by 146.34 um. The L1I connects on the north
 edge, the L2 on the south edge, and the prefetcher, APB and scan on the west
 edge. The east edge has no pins. Behaviour at the ports is given in
 "Tours-IPB Ports and Registers" and the design in "Tours-IPB Specification".

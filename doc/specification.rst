@@ -727,42 +727,60 @@ Floorplan
 Die size
 --------
 
-The core is a 3:2 rectangle with the long sides north and south, at a starting
-utilization of 48%, because of the wide buses on a thinner stack. Its area is
-the cell area plus the macro area of 6,984 um2, divided by 0.48. The width is
-the square root of 1.5 times that area. The table below shows the range that
-the estimate of 6,700 to 7,700 um2 of cells gives, and the size that the flow
-uses.
+The die is a 3:2 rectangle with the long sides north and south. Its outline was
+frozen on the synthesized netlist of the RTL of ``64b5da2`` at a starting
+utilization of 48%, because of the wide buses on a thinner stack, and every
+later netlist is placed in the same outline. The table below derives it from
+that netlist's 7,441.1 um2 of cells and 6,984.1 um2 of macros, with rows of
+0.27 um and sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 40 26
 
-   * - Cell area (um2)
-     - Core area (um2)
-     - Width (um)
-     - Height (um)
-   * - 6,700
-     - 28,509
-     - 206.8
-     - 137.9
-   * - 7,700
-     - 30,592
-     - 214.2
-     - 142.8
-   * - 6,711 (synthesis of the floorplan run)
-     - 28,531
-     - 206.9
-     - 137.9
+   * - Figure
+     - Derivation
+     - Value
+   * - Core area at 48%
+     - (7,441.1 + 6,984.1) / 0.48
+     - 30,052.5 um2
+   * - Height at 3:2
+     - sqrt(30,052.5 / 1.5) = 141.54 um, 524.2 rows
+     - 526 rows, 142.02 um
+   * - Width
+     - 1.5 x 142.02 um, 3,945 sites
+     - 213.03 um
+   * - Utilization of the frozen netlist
+     - 14,425.2 / (213.03 x 142.02)
+     - 47.7%
+   * - Margin, south and north
+     - 8 rows, 45 M4 tracks
+     - 2.16 um
+   * - Margin, west and east
+     - 1.5 x 2.16 um
+     - 3.24 um
+   * - Die
+     - 213.03 + 2 x 3.24 by 142.02 + 2 x 2.16
+     - 219.51 by 146.34 um
+   * - Die area
+     - 219.51 x 146.34, limit 32,125 um2
+     - 32,123.1 um2
 
-The floorplan run rounds the core to whole rows and sites, 207.36 by 138.24 um
-(512 rows of 3,840 sites) inside a die of 213.84 by 142.56 um, which gives a
-utilization of 47.8%. The netlist of that run has 40,940 standard cells, the
-placed block 46,681 (run record "Edge-Fed Grid Analysis at Floorplan"), and
-the routed block of the run recorded in "Hold Repair After the Clock Tree
-Step" 50,599, of which 3,391 are hold cells and 1,839 port buffers. The hold
-buffers beside the macros and a buffer at every port count in the placed size,
-and the block stays near 50,000 cells with ``OPT_ENTRIES`` at 24.
+The row count is rounded up to an even number, because each row of height adds
+7.5 sites of width at 3:2, and an even count keeps the width a whole number of
+sites. The south margin is a whole number of M4 tracks, so that macros placed
+on every eighth row keep their M4 pins on track, and the side margin keeps the
+die at 3:2. The floorplan script holds the die and core as constants, and the
+floorplan check fails on any other die, on rows that do not fill the core and
+on a die over the limit. The utilization of a later netlist in this core is
+printed by the check and is not held.
+
+The first floorplan run placed 46,681 cells (run record "Edge-Fed Grid
+Analysis at Floorplan"), and the routed block of the run recorded in "Hold
+Repair After the Clock Tree Step" held 50,599, of which 3,391 are hold cells
+and 1,839 port buffers. The hold buffers beside the macros and a buffer at
+every port count in the placed size, and the block stays near 50,000 cells
+with ``OPT_ENTRIES`` at 24.
 
 Macro placement
 ---------------
@@ -944,8 +962,8 @@ short scripts cover the checks in the table below.
      - at most 35% of cells
    * - idle power
      - at most 15% of the workload run's, at SS and TT
-   * - utilization
-     - 48% at the floorplan
+   * - die and core
+     - the frozen outline of section 11.1, die area at most 32,125 um2
    * - skew and insertion delay at the port registers
      - free and gated branches within 30 ps
    * - M6 and M7 track share

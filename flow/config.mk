@@ -54,9 +54,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export FLOORPLAN_UTILIZATION = 48
-export FLOORPLAN_ASPECT      = 1.5
-
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl

@@ -1,6 +1,5 @@
 # ------------------------------------------------------------------------------
 # bad_config.mk      Flow settings routing above the cut stack
 # ------------------------------------------------------------------------------
-export FLOORPLAN_UTILIZATION = 48
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M8
