@@ -76,7 +76,9 @@ ci: check-tools check-stack
 # ------------------------------------------------------------------------------
 # Each check prints one PASS or FAIL line with its figure. Every check runs,
 # and the target fails at the end if any of them failed. The floorplan check
-# reads the placed design, since hold cells fill the keep-outs after it.
+# reads the placed design, since hold cells fill the keep-outs after it. It
+# reads the final DEF again without the keep-outs, which holds the cell list
+# to the end of the flow.
 FINAL_DEF     = build/pnr/6_final.def
 FINAL_GDS     = build/pnr/6_final.gds
 FINAL_NETLIST = build/pnr/6_final.v
@@ -92,6 +94,7 @@ checks:
 	mkdir -p build/checks
 	rm -f $(CHECK_LOG)
 	$(call run_check,floorplan,$(MAKE) -s pnr-check)
+	$(call run_check,final_layout,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --platform $(PNR_PLATFORM))
 	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
 	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
 	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))

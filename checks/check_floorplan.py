@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -26,6 +27,12 @@ CHAIN_CLOCKS = ["clk_l2"] * 7 + ["pclk"]
 
 # DEF orientation names of R0 and MY
 R0, MY = "N", "FN"
+
+# Cells of the flow's barred list that are placed on purpose
+KEPT_CELLS = {
+    "HB*xp67_ASAP7_75t_*": "hold cells, freed for hold repair alone",
+    "FILLERxp5_ASAP7_75t_*": "fill cells of one site, placed after routing",
+}
 
 misses = []
 
@@ -280,6 +287,31 @@ def report_utilization(design, masters, netlist_path, core):
     print(f"note  netlist cells and macros take {100.0 * area / core_area:.1f}% of the core")
 
 
+def check_cells(design, config):
+    text = read_setting(config, r"^override export DONT_USE_CELLS\s*=\s*((?:.*\\\n)*.*)$")
+    if text is None:
+        miss(f"no DONT_USE_CELLS list in {config}")
+        return
+    barred = text.replace("\\", " ").split()
+    found = defaultdict(int)
+    kept = defaultdict(int)
+    for master, *_ in design["components"].values():
+        if not any(fnmatch.fnmatchcase(master, pattern) for pattern in barred):
+            continue
+        kept_as = next((pattern for pattern in KEPT_CELLS if fnmatch.fnmatchcase(master, pattern)), None)
+        if kept_as:
+            kept[kept_as] += 1
+        else:
+            found[master] += 1
+    for pattern, count in kept.items():
+        print(f"note  {count} {pattern} kept: {KEPT_CELLS[pattern]}")
+    if found:
+        listed = ", ".join(f"{count} {master}" for master, count in sorted(found.items(), key=lambda item: -item[1])[:4])
+        miss(f"barred cells placed: {sum(found.values())}, such as {listed}")
+    else:
+        passed(f"no cell of the {len(barred)} barred patterns placed, but those kept on purpose")
+
+
 def row_height(design):
     heights = sorted({row[1] for row in design["rows"]})
     return min(b - a for a, b in zip(heights, heights[1:]))
@@ -485,6 +517,8 @@ def main():
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--outline", default="flow/floorplan.tcl")
     parser.add_argument("--limits", default="signoff/tours_ipb.limits.toml")
+    parser.add_argument("--only", help="comma-separated checks: settings, outline, cells, pins, "
+                                       "macros, straps, chains")
     args = parser.parse_args()
 
     lef_dir = Path(args.platform) / "lef"
@@ -494,16 +528,29 @@ def main():
     masters = read_lefs(cell_lefs + macro_lefs)
     design = read_def(args.def_file)
 
-    check_settings(args.config)
+    only = set(args.only.split(",")) if args.only else None
+
+    def wanted(name):
+        return only is None or name in only
+
+    if wanted("settings"):
+        check_settings(args.config)
     core = core_of(design)
-    check_outline(design, core, read_outline(args.outline), args.limits)
+    if wanted("outline"):
+        check_outline(design, core, read_outline(args.outline), args.limits)
     if args.netlist:
         report_utilization(design, masters, args.netlist, core)
-    check_pins(design)
-    keep_outs = read_def(args.floorplan)["keep_outs"] if args.floorplan else None
-    check_macros(design, masters, core, keep_outs)
-    check_straps(design, args.pdn, tech_lef)
-    check_chains(design, masters)
+    if wanted("cells"):
+        check_cells(design, args.config)
+    if wanted("pins"):
+        check_pins(design)
+    if wanted("macros"):
+        keep_outs = read_def(args.floorplan)["keep_outs"] if args.floorplan else None
+        check_macros(design, masters, core, keep_outs)
+    if wanted("straps"):
+        check_straps(design, args.pdn, tech_lef)
+    if wanted("chains"):
+        check_chains(design, masters)
 
     print(f"{len(misses)} misses")
     return 1 if misses else 0

@@ -964,6 +964,8 @@ short scripts cover the checks in the table below.
      - at most 15% of the workload run's, at SS and TT
    * - die and core
      - the frozen outline of section 11.1, die area at most 32,125 um2
+   * - cells of the flow's barred list
+     - none in the placed or final layout, but the hold and fill cells
    * - skew and insertion delay at the port registers
      - free and gated branches within 30 ps
    * - M6 and M7 track share

@@ -47,6 +47,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 # The platform sets this list with a plain assignment, so it is overridden here.
 # Flops without a scan twin stay out, as do the latches; SDFH and ICG stay in.
+# Two kinds of cell on the list are placed on purpose. The HB hold cells give
+# more delay for their area than buffers and are freed for hold repair alone.
+# FILLERxp5 fills the one-site gaps after routing. The layout check allows
+# these two and no other cell of the list.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
                                  DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* \
                                  DFFASRHQN* ASYNC_DFFH* DHLx* DLLx*

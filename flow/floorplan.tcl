@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan.tcl      Frozen die and core
+# floorplan.tcl      Frozen die and core, cell bar
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -14,3 +14,11 @@ set core_area {3.240 2.160 216.270 144.180}
 
 set ::env(DIE_AREA)  $die_area
 set ::env(CORE_AREA) $core_area
+
+# ------------------------------------------------------------------------------
+# Cell bar
+# ------------------------------------------------------------------------------
+# The floorplan step repairs timing before any stock step has read the flow's
+# cell list, so the list is applied here. Without it that repair swapped about
+# 6,800 cells to barred xp33 and xp67 sizes, most of which stayed to the end.
+set_dont_use $::env(DONT_USE_CELLS)
