@@ -115,8 +115,8 @@ set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size
 # Macro clock pins
 # ------------------------------------------------------------------------------
 # Each macro gets a buffer of its own beside its clock pins, of the size of the
-# nearest leaf buffer, so that it is clocked 20 ps ahead of the registers'
-# mean. Setup into the macros has far more slack than hold, and their read
+# nearest leaf buffer but no smaller than BUFx4f, so that it is clocked 20 ps
+# ahead of the registers' mean. Setup into the macros has far more slack than hold, and their read
 # paths gain what their inputs lose. The buffer is fed from the net of the
 # tree, within 60 um of the pins, whose arrival fits best. A first guess takes
 # one leaf stage for the buffer and its wire, and up to three passes correct
@@ -181,7 +181,9 @@ dict for {macro entries} $by_macro {
         $macro_pin connect $feed
         lappend pins [sta_pin $macro_pin]
     }
-    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
+    # A BUFx2 copy drove a tag's two clock pins at 383 ps, over the slew limit
+    set buffer_cell [regsub {^BUFx[23]_} [[$leaf_buffer getMaster] getName] BUFx4f_]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
     dict set macro_buffers $macro [list [$block findInst [get_full_name $buffer]] $nets $pin_x $pin_y]
