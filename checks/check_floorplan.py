@@ -414,7 +414,11 @@ def check_macros(design, masters, core, keep_outs):
         return None
 
     tag_boxes = sorted(tags, key=lambda box: box[2])
-    gaps = [(a, b) for a, b in zip(tag_boxes, tag_boxes[1:]) if b[2] - a[4] > units]
+    if [box[1] for box in tag_boxes] == [MY, R0, MY, R0]:
+        passed("tags MY, R0, MY, R0 from west to east, pins facing their channels")
+    else:
+        miss(f"tag orientations {[box[1] for box in tag_boxes]}, not MY R0 MY R0")
+    gaps = [(a, b) for a, b in zip(tag_boxes, tag_boxes[1:]) if a[1] == MY and b[1] == R0]
     if keep_outs is None:
         print("note  keep-outs not checked, since no floorplan DEF was given")
         return

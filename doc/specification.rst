@@ -802,7 +802,8 @@ row is 4 x 33.25 + 2 x 20 = 173 um wide and 46.8 um tall.
      - about 20 um wide, holding the fill write fan-out, way-pair read
        multiplexer and read register for bits 255 to 0 and 511 to 256
    * - Tag macros
-     - north band west of centre, between the ``dmd_`` pins and the data row
+     - north band west of centre, at the top of the core under the ``dmd_``
+       pins, as two facing pairs back to back
    * - Filter macro
      - west strip, pins facing east, near the ``cand_`` pins
    * - Outstanding table, allocation
@@ -846,6 +847,72 @@ not fit a 20 um channel. Each half's data pins are therefore spread over about
 60 um centred on its channel, over the macros beside it, at about 2.4 tracks a
 pin. On the north edge each half's 256 ``prom_data`` pins are spread over its
 channel and the macros beside it in the same way.
+
+The tags block M1 to M4. Centred in the north band they split the tag logic,
+whose line state was placed level with them, and its east-west routes
+overflowed global routing on M6 over the tags. At the top of the core that
+logic lies below them (run record "Global Routing Overflow").
+
+Routing layers
+--------------
+
+Global routing counts on each gcell edge (0.57 um) the tracks that straps,
+rails and macro obstructions leave free, and the flow holds back a share of
+them for what detailed routing loses to pin access and via landings. The table
+below gives the share of each layer, with the via landings per mm of track
+that the routed block of ``b86095e`` showed. A share is applied to whole
+tracks, so on M6 and M7 any share from 12% to 22% keeps 7 of 9 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 10 12 50
+
+   * - Layer
+     - Tracks a gcell
+     - Share held back
+     - Tracks kept
+     - Landings per mm
+     - Reason
+   * - M2
+     - 14 to 15
+     - 25%
+     - 10 to 11
+     - 496
+     - reaches the M1 pins of every cell
+   * - M3
+     - 15 to 16
+     - 25%
+     - 11
+     - 415
+     - carries pin access on from M2
+   * - M4
+     - 12
+     - 15%
+     - 10
+     - 235
+     - no cell pins, macro and west pins at the edges only
+   * - M5
+     - 12
+     - 15%
+     - 10
+     - 109
+     - no cell pins, north and south pins at the edges only
+   * - M6
+     - 9
+     - 10%
+     - 8
+     - 78
+     - no pins, the only east-west layer over the macros
+   * - M7
+     - 9
+     - 10%
+     - 8
+     - 28
+     - no pins, the top layer
+
+Global routing must end with no gcell edge over its derated capacity. The flow
+stops at the end of the global routing stage, and after the incremental route
+of the ECO round, when one is left.
 
 
 Power Grid
@@ -966,6 +1033,8 @@ short scripts cover the checks in the table below.
      - the frozen outline of section 11.1, die area at most 32,125 um2
    * - cells of the flow's barred list
      - none in the placed or final layout, but the hold and fill cells
+   * - global routing overflow
+     - no gcell edge over its derated capacity
    * - skew and insertion delay at the port registers
      - free and gated branches within 30 ps
    * - M6 and M7 track share

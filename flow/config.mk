@@ -97,3 +97,4 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_grt.tcl

@@ -65,6 +65,11 @@ foreach net [$block getNets] {
 # Repair
 # ------------------------------------------------------------------------------
 remove_fillers
+file delete $::env(REPORTS_DIR)/congestion_eco.rpt
+set category [$block findMarkerCategory "Global route"]
+if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+}
 global_route -start_incremental
 
 repair_design_helper
@@ -132,6 +137,7 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $moved] cells new, resized or moved, $changed nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+source $::env(POST_GLOBAL_ROUTE_TCL)
 
 # ------------------------------------------------------------------------------
 # Routing and fill

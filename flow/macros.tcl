@@ -104,8 +104,11 @@ if {$filter_gap < $min_row_piece} {
 # ------------------------------------------------------------------------------
 # Tags
 # ------------------------------------------------------------------------------
-# Two facing pairs, centred over P0lo in the north band. Each pair shares
-# a channel, and the pairs abut back to back.
+# Two facing pairs, centred over P0lo at the top of the north band. Each pair
+# shares a channel, and the pairs abut back to back. The tags block M1 to M4,
+# so routes that cross them have M6 alone. Centred in the band they sat level
+# with the tag logic and global routing overflowed over them, so they sit at
+# the top with that logic below.
 set tags [macros_of fakeregfile_32x46]
 lassign [macro_size [lindex $tags 0]] tag_width tag_height
 set tag_channel $min_row_piece
@@ -114,7 +117,7 @@ set group_width [expr {4 * $tag_width + 2 * $tag_channel}]
 set group_x [expr {$x_p0lo + $bank_width / 2 - $group_width / 2}]
 set group_x [expr {max($group_x, $core_x0 + $min_row_piece)}]
 set group_x [snap $group_x $site_width $core_x0]
-set tag_y [snap [expr {($row_top + $core_y1 - $tag_height) / 2}] $macro_pitch $core_y0]
+set tag_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $tag_height) / $macro_pitch) * $macro_pitch}]
 
 set tag_x [list $group_x \
                 [expr {$group_x + $tag_width + $tag_channel}] \

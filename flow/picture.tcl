@@ -9,6 +9,24 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# Congestion boxes from a report of global routing. They are drawn as M7
+# obstructions, 0.4 um wider on each side, because the picture shows no
+# markers. The session is never saved.
+if {[info exists ::env(PICTURE_MARKERS)]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set report [open $::env(PICTURE_MARKERS)]
+    while {[gets $report line] >= 0} {
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            odb::dbObstruction_create $block $layer \
+                [expr {round(($x0 - 0.4) * $dbu)}] [expr {round(($y0 - 0.4) * $dbu)}] \
+                [expr {round(($x1 + 0.4) * $dbu)}] [expr {round(($y1 + 0.4) * $dbu)}]
+        }
+    }
+    close $report
+}
+
 # At this size the cells are drawn as a placement density map, which keeps the
 # file small. The grid and the keep-outs are left out. A routed stage shows
 # the macros and its wires on the layers named.
@@ -16,7 +34,13 @@ set options [list \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Blockages/Placement false}]
-if {![info exists ::env(PICTURE_LAYERS)]} {
+if {[info exists ::env(PICTURE_MARKERS)]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        lappend options -display_option [list "Layers/[$layer getName]" [expr {[$layer getName] eq "M7"}]]
+    }
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+} elseif {![info exists ::env(PICTURE_LAYERS)]} {
     lappend options -display_option [list "Heat Maps/Placement Density" true]
 } else {
     foreach layer [[ord::get_db_tech] getLayers] {
@@ -24,5 +48,8 @@ if {![info exists ::env(PICTURE_LAYERS)]} {
         set shown [expr {[$layer getName] in $::env(PICTURE_LAYERS)}]
         lappend options -display_option [list "Layers/[$layer getName]" $shown]
     }
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
 }
 save_image -width 700 {*}$options $::env(PICTURE_PNG)
