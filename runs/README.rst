@@ -80,6 +80,33 @@ macros.
      - 27 edges
      - 0
      - 9,531, 57,579
+   * - layout of ``b86095e`` rebuilt
+     - ``64b5da2``
+     - GDS
+     - +32.6
+     - 0
+     - +4.1
+     - 27 edges
+     - 0
+     - 9,636, 57,579
+   * - tag band trials (8 runs)
+     - ``64b5da2``
+     - global routing
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 to 24 edges
+     - not routed
+     - not recorded
+   * - tags at the top, cell list barred (flow ``d810499``)
+     - ``64b5da2``
+     - GDS, sign-off slack and electrical
+     - +64.4 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 9,699, 57,699
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -92,6 +119,8 @@ Record                             Subject
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
+``barred_cells.rst``               small barred cells placed by the floorplan repair
+``grt_overflow.rst``               tag band overflow, tag placement, layer shares
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
