@@ -778,37 +778,53 @@ Floorplan
 Die size
 --------
 
-The core is a 3:2 rectangle with the long sides north and south, at a starting
-utilization of 48%, because of the wide buses on a thinner stack. Its area is
-the cell area plus the macro area of 6,984 um2, divided by 0.48. The width is
-the square root of 1.5 times that area. The table below shows the range that
-the estimate of 6,700 to 7,700 um2 of cells gives, and the size that the flow
-uses.
+The die is a 3:2 rectangle with the long sides north and south. Its outline was
+frozen on the synthesized netlist of the RTL of ``64b5da2`` at a starting
+utilization of 48%, because of the wide buses on a thinner stack, and every
+later netlist is placed in the same outline. The table below derives it from
+that netlist's 7,441.1 um2 of cells and 6,984.1 um2 of macros, with rows of
+0.27 um and sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 34 40 26
 
-   * - Cell area (um2)
-     - Core area (um2)
-     - Width (um)
-     - Height (um)
-   * - 6,700
-     - 28,509
-     - 206.8
-     - 137.9
-   * - 7,700
-     - 30,592
-     - 214.2
-     - 142.8
-   * - 6,711 (synthesis of the floorplan run)
-     - 28,531
-     - 206.9
-     - 137.9
+   * - Figure
+     - Derivation
+     - Value
+   * - Core area at 48%
+     - (7,441.1 + 6,984.1) / 0.48
+     - 30,052.5 um2
+   * - Height at 3:2
+     - sqrt(30,052.5 / 1.5) = 141.54 um, 524.2 rows
+     - 526 rows, 142.02 um
+   * - Width
+     - 1.5 x 142.02 um, 3,945 sites
+     - 213.03 um
+   * - Utilization of the frozen netlist
+     - 14,425.2 / (213.03 x 142.02)
+     - 47.7%
+   * - Margin, south and north
+     - 8 rows, 45 M4 tracks
+     - 2.16 um
+   * - Margin, west and east
+     - 1.5 x 2.16 um
+     - 3.24 um
+   * - Die
+     - 213.03 + 2 x 3.24 by 142.02 + 2 x 2.16
+     - 219.51 by 146.34 um
+   * - Die area
+     - 219.51 x 146.34, limit 32,125 um2
+     - 32,123.1 um2
 
-The floorplan run rounds the core to whole rows and sites, 207.36 by 138.24 um
-(512 rows of 3,840 sites) inside a die of 213.84 by 142.56 um, which gives a
-utilization of 47.8%.
+The row count is rounded up to an even number, because each row of height adds
+7.5 sites of width at 3:2, and an even count keeps the width a whole number of
+sites. The south margin is a whole number of M4 tracks, so that macros placed
+on every eighth row keep their M4 pins on track, and the side margin keeps the
+die at 3:2. The floorplan script holds the die and core as constants, and the
+floorplan check fails on any other die, on rows that do not fill the core and
+on a die over the limit. The utilization of a later netlist in this core is
+printed by the check and is not held.
 
 The block with ``OPT_ENTRIES`` at 24 places at 50,562 cells and routes at
 56,262, with taps, fill and decap left out and the macros counted (RTL of
@@ -884,7 +900,8 @@ row is 4 x 33.25 + 2 x 20 = 173 um wide and 46.8 um tall.
      - about 20 um wide, holding the fill write fan-out, way-pair read
        multiplexer and read register for bits 255 to 0 and 511 to 256
    * - Tag macros
-     - north band west of centre, between the ``dmd_`` pins and the data row
+     - north band west of centre, at the top of the core under the ``dmd_``
+       pins, as two facing pairs back to back
    * - Filter macro
      - west strip, pins facing east, near the ``cand_`` pins
    * - Outstanding table, allocation
@@ -928,6 +945,72 @@ not fit a 20 um channel. Each half's data pins are therefore spread over about
 60 um centred on its channel, over the macros beside it, at about 2.4 tracks a
 pin. On the north edge each half's 256 ``prom_data`` pins are spread over its
 channel and the macros beside it in the same way.
+
+The tags block M1 to M4. Centred in the north band they split the tag logic,
+whose line state was placed level with them, and its east-west routes
+overflowed global routing on M6 over the tags. At the top of the core that
+logic lies below them (run record "Global Routing Overflow").
+
+Routing layers
+--------------
+
+Global routing counts on each gcell edge (0.57 um) the tracks that straps,
+rails and macro obstructions leave free, and the flow holds back a share of
+them for what detailed routing loses to pin access and via landings. The table
+below gives the share of each layer, with the via landings per mm of track
+that the routed block of ``b86095e`` showed. A share is applied to whole
+tracks, so on M6 and M7 any share from 12% to 22% keeps 7 of 9 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 10 10 12 50
+
+   * - Layer
+     - Tracks a gcell
+     - Share held back
+     - Tracks kept
+     - Landings per mm
+     - Reason
+   * - M2
+     - 14 to 15
+     - 25%
+     - 10 to 11
+     - 496
+     - reaches the M1 pins of every cell
+   * - M3
+     - 15 to 16
+     - 25%
+     - 11
+     - 415
+     - carries pin access on from M2
+   * - M4
+     - 12
+     - 15%
+     - 10
+     - 235
+     - no cell pins, macro and west pins at the edges only
+   * - M5
+     - 12
+     - 15%
+     - 10
+     - 109
+     - no cell pins, north and south pins at the edges only
+   * - M6
+     - 9
+     - 10%
+     - 8
+     - 78
+     - no pins, the only east-west layer over the macros
+   * - M7
+     - 9
+     - 10%
+     - 8
+     - 28
+     - no pins, the top layer
+
+Global routing must end with no gcell edge over its derated capacity. The flow
+stops at the end of the global routing stage, and after the incremental route
+of the ECO round, when one is left.
 
 
 Power Grid
@@ -1044,8 +1127,12 @@ short scripts cover the checks in the table below.
      - at most 35% of cells
    * - idle power
      - at most 15% of the workload run's, at SS and TT
-   * - utilization
-     - 48% at the floorplan
+   * - die and core
+     - the frozen outline of section 11.1, die area at most 32,125 um2
+   * - cells of the flow's barred list
+     - none in the placed or final layout, but the hold and fill cells
+   * - global routing overflow
+     - no gcell edge over its derated capacity
    * - skew and insertion delay at the port registers
      - free and gated branches within 30 ps
    * - M6 and M7 track share

@@ -47,6 +47,10 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 # The platform sets this list with a plain assignment, so it is overridden here.
 # Flops without a scan twin stay out, as do the latches; SDFH and ICG stay in.
+# Two kinds of cell on the list are placed on purpose. The HB hold cells give
+# more delay for their area than buffers and are freed for hold repair alone.
+# FILLERxp5 fills the one-site gaps after routing. The layout check allows
+# these two and no other cell of the list.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
                                  DFFHQx4_* DFFLQx4_* DFFLQN* SDFL* \
                                  DFFASRHQN* ASYNC_DFFH* DHLx* DLLx*
@@ -54,9 +58,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export FLOORPLAN_UTILIZATION = 48
-export FLOORPLAN_ASPECT      = 1.5
-
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
@@ -96,3 +97,4 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_grt.tcl
