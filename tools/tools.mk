@@ -80,3 +80,9 @@ sim-activity:
 
 sim-bench-probes:
 	tools/sim_bench_probes.sh --out $(SIM_OUT)/bench_probes
+
+# ------------------------------------------------------------------------------
+# Layout hooks
+# ------------------------------------------------------------------------------
+# Sourced by the layout's repair steps ahead of their hold repair
+export REPAIR_HOLD_TCL = $(abspath tools/repair_hold.tcl)
