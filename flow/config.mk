@@ -89,8 +89,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # In ps. The flow's hold is an estimate ahead of extraction, so it is repaired
-# to 10 ps, and the ECO round on extracted wires takes up what is left.
-export HOLD_SLACK_MARGIN      = 10
+# to 4 ps, and global routing and the ECO round on extracted wires mend the few
+# ends that then miss. At 10 ps the step padded about 2,000 more ends.
+export HOLD_SLACK_MARGIN      = 4
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------------------

@@ -76,10 +76,12 @@ repair_design_helper
 repair_timing_helper -setup
 
 # On extracted wires only real hold misses are mended, with the hold cells
-# freed as in the clock tree step. A margin just under zero stops the repair
-# from padding the ends that meet hold narrowly. At 2 ps it added 1,097 cells
-# to a block that had no miss.
-set ::env(HOLD_SLACK_MARGIN) -0.1
+# freed as in the clock tree step. The flow's own extraction reads hold about
+# 4 ps better than sign-off's, so on it the ends are aimed 5 ps past zero.
+if {[info exists ::env(REPAIR_HOLD_TCL)]} {
+    source $::env(REPAIR_HOLD_TCL)
+}
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" ? 0 : 5}]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]

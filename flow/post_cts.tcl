@@ -90,13 +90,17 @@ proc tree_nets {net {inverted 0}} {
     return $nets
 }
 
-# Clock arrival at a pin at the slow corner, midway between early and late
-proc slow_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+# Clock arrival at a pin, midway between early and late
+proc arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
         error "post_cts.tcl: no clock arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2.0}]
+}
+
+proc slow_arrival {pin} {
+    return [arrival $pin slow]
 }
 
 # ------------------------------------------------------------------------------
@@ -310,11 +314,42 @@ if {$traced != $scan_flops} {
 }
 
 # Each link goes to one of the next 30 flops of the placed order, the nearest
-# once a change of leaf is priced at 10 um of wire.
+# once a change of leaf is priced at 10 um of wire. A change to a leaf that
+# arrives at least 10 ps earlier at the fast corner is free, since the capture
+# clock then leads the launch by more than the derates on the unshared
+# branches take.
 set window      30
 set leaf_change [expr {10.0 * $dbu}]
+set leaf_lead   10.0
+
+set leaf_arrival [dict create]
+foreach members $chains {
+    foreach inst $members {
+        set leaf [leaf_of $inst]
+        if {![dict exists $leaf_arrival $leaf]} {
+            set driver [driver_of [$block findNet $leaf]]
+            dict set leaf_arrival $leaf [arrival [sta_pin $driver] fast]
+        }
+    }
+}
+
+proc leaf_cost {from to} {
+    upvar leaf_arrival leaf_arrival leaf_change leaf_change leaf_lead leaf_lead
+    set from_leaf [leaf_of $from]
+    set to_leaf [leaf_of $to]
+    if {$from_leaf eq $to_leaf} {
+        return 0
+    }
+    if {[dict get $leaf_arrival $to_leaf] <= [dict get $leaf_arrival $from_leaf] - $leaf_lead} {
+        return 0
+    }
+    return $leaf_change
+}
+
 set links_before 0
 set links_after 0
+set late_before 0
+set late_after 0
 set length_before 0
 set length_after 0
 set chain 0
@@ -329,10 +364,7 @@ foreach members $chains {
         set best_cost inf
         for {set index 0} {$index < min($window, [llength $middle])} {incr index} {
             set candidate [lindex $middle $index]
-            set cost [distance $previous $candidate]
-            if {[leaf_of $candidate] ne [leaf_of $previous]} {
-                set cost [expr {$cost + $leaf_change}]
-            }
+            set cost [expr {[distance $previous $candidate] + [leaf_cost $previous $candidate]}]
             if {$cost < $best_cost} {
                 set best $index
                 set best_cost $cost
@@ -352,6 +384,12 @@ foreach members $chains {
         if {[leaf_of [lindex $order $index]] ne [leaf_of [lindex $order [expr {$index - 1}]]]} {
             incr links_after
         }
+        if {[leaf_cost [lindex $members [expr {$index - 1}]] [lindex $members $index]] > 0} {
+            incr late_before
+        }
+        if {[leaf_cost [lindex $order [expr {$index - 1}]] [lindex $order $index]] > 0} {
+            incr late_after
+        }
     }
 
     for {set index 1} {$index < [llength $order]} {incr index} {
@@ -366,6 +404,7 @@ foreach members $chains {
     incr chain
 }
 puts "Scan order: $links_before links between leaves before, $links_after after"
+puts "Scan order: $late_before links into a leaf that does not lead by $leaf_lead ps before, $late_after after"
 puts [format "Scan order: %.0f um of chain before, %.0f um after" \
     [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 
@@ -389,6 +428,11 @@ puts "Scan order: $removed_total buffers of old links removed"
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# Options of the router's own that hold the repair to ends that miss
+if {[info exists ::env(REPAIR_HOLD_TCL)]} {
+    source $::env(REPAIR_HOLD_TCL)
+}
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -37,7 +37,12 @@ if {$category ne "NULL"} {
 # ------------------------------------------------------------------------------
 # Hold margin
 # ------------------------------------------------------------------------------
-# The clock tree step left 10 ps in hand, so on global routes only real misses
+# The clock tree step left 4 ps in hand, so on global routes only real misses
 # are mended. A margin just under zero stops the repair from padding every end
 # that meets hold narrowly, which added over 1,000 cells at 5 ps.
 set ::env(HOLD_SLACK_MARGIN) -1
+
+# Options of the router's own that hold the repair to ends that miss
+if {[info exists ::env(REPAIR_HOLD_TCL)]} {
+    source $::env(REPAIR_HOLD_TCL)
+}
