@@ -826,9 +826,9 @@ floorplan check fails on any other die, on rows that do not fill the core and
 on a die over the limit. The utilization of a later netlist in this core is
 printed by the check and is not held.
 
-The block with ``OPT_ENTRIES`` at 24 places at 50,562 cells and routes at
-56,262, with taps, fill and decap left out and the macros counted (RTL of
-``197e962``, run record "Cell Classes and OPT_ENTRIES"). The table below gives
+The block with ``OPT_ENTRIES`` at 24 places at 51,374 cells and routes at
+54,391, with taps, fill and decap left out and the macros counted (RTL of
+``3af7372``, run record "Cells Added After Placement"). The table below gives
 both counts by class.
 
 .. list-table::
@@ -839,46 +839,48 @@ both counts by class.
      - Placed
      - Routed
    * - Flops
-     - 14,243
-     - 14,243
+     - 14,817
+     - 14,817
    * - Clock gates
-     - 217
-     - 217
+     - 219
+     - 219
    * - Other logic
-     - 22,880
-     - 23,066
+     - 23,386
+     - 23,480
    * - Inverters at flop outputs
-     - 3,036
-     - 2,997
+     - 3,233
+     - 3,226
    * - Inverters into flop D
-     - 272
-     - 272
+     - 391
+     - 392
    * - Port buffers
-     - 1,903
-     - 1,903
+     - 1,916
+     - 1,916
    * - Repair buffers and inverters, scan enable tree
-     - 6,203
-     - 5,779
+     - 5,379
+     - 5,114
    * - Clock tree buffers
      -
-     - 771
+     - 843
    * - Hold buffers
      -
-     - 5,214
+     - 2,368
    * - Other inverters, buffers and ties
-     - 1,799
-     - 1,791
+     - 2,024
+     - 2,007
    * - Macros
      - 9
      - 9
    * - Total
-     - 50,562
-     - 56,262
+     - 51,374
+     - 54,391
 
-The placed block is 1.1% over 50,000 cells. Each outstanding entry adds about
-320 placed cells, so 16 entries give 47,713 and 32 give 52,794. Hold and port
-buffers came to 7,117 cells against the 5,000 planned, and the clock tree adds
-771, which puts the routed block 12.5% over 50,000.
+The placed block is 2.7% over 50,000 cells. Each outstanding entry adds about
+320 placed cells (run record "Cell Classes and OPT_ENTRIES"). Hold and port
+buffers come to 4,284 cells against the 5,000 planned, and the clock tree adds
+843, which puts the routed block 8.8% over 50,000. Each fill data bit needs
+one hold cell, because its minimum input delay of 0 counts from the early
+arrival of the reference register while the fill register is captured late.
 
 Macro placement
 ---------------

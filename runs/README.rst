@@ -143,6 +143,24 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0
      - 0
      - 9,699, 57,699
+   * - hold cells, scripts before (``3af7372``)
+     - ``3af7372``
+     - global routing
+     - +18.9 (global routing)
+     - 0
+     - met (global routing)
+     - 0
+     - not routed
+     - not recorded, 56,446
+   * - hold cells (flow ``ca72a11``)
+     - ``3af7372``
+     - GDS, sign-off slack and electrical
+     - +63.0 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     - 9,711, 54,391
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -161,6 +179,7 @@ Record                             Subject
 ``opt_entries.rst``                cells by class, inverted registers, ``OPT_ENTRIES``
 ``barred_cells.rst``               small barred cells placed by the floorplan repair
 ``grt_overflow.rst``               tag band overflow, tag placement, layer shares
+``hold_cells.rst``                 cells added by the tree, hold and routing repair
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
