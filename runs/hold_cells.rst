@@ -306,9 +306,10 @@ The following was not run or is open:
   (``PNR_ECO_SPEF``) was not run and would restore a margin at a few more
   cells.
 - The final layout was built from scripts that equal ``ca72a11`` apart from
-  comments and make dependencies, so ``make`` will redo the stages from the
-  placement once. ``make pnr-check`` was not run as a target for that reason,
-  and its floorplan check was run by hand with the same arguments.
+  comments and make dependencies. ``make pnr-check`` therefore placed the block
+  again from the same netlist before its check, which passed with 0 misses and
+  failed on both bad cases as required. That new placement was not taken
+  through the later stages.
 - Sign-off's clocks check did not finish in the time of this run, so the clock
   slew and port register skew of the new layout are unchecked.
 - Equivalence of the routed netlist, the rest of sign-off and the project's
