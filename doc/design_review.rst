@@ -418,3 +418,77 @@ a further fault.
      - low
      - Within the interface's bound of 24 cycles.
      - ``+test=invalidate``
+
+The low-priority credit rule of ``e4eec5c`` and the fourth cascade slot of
+``25a0f78`` changed the cascade port, so they had the same review. Its
+findings are given below. Each fix that changes the RTL has a directed test
+that fails on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Victim A fails parity in its read and victim B is read in the next
+       cycle, with a promotion read in every cycle after. A's slot stayed
+       full for a cycle, so B was parked behind it and then found a copy in
+       every cycle. B aged, held ``dmd_ready`` low and left about 14 cycles
+       after it arrived, with 3 or more credits in hand.
+     - medium
+     - Fixed in ``97d1cdd``. A victim that fails parity at the head of the
+       cascade buffer frees its slot in its arrival cycle, so the next
+       victim is at the head when it arrives.
+     - ``+test=parity``, which fails before the fix (B sent 18 cycles
+       after its claim against 4, ``dmd_ready`` low 7 cycles)
+   * - K2
+     - With one credit in hand, victims A and B arrive a cycle apart and B
+       ages behind A. When A leaves, B is already aged, so ``dmd_ready``
+       stays low with no gap, where the rule spoke of 8 cycles at the head.
+     - low
+     - The documents state that a low-priority line ages from its arrival
+       in the cascade buffer, as the RTL does.
+     - none. The RTL is unchanged, and no run holds two victims with one
+       credit in hand.
+   * - K3
+     - The duplicate check ignores the cascade buffer, so line X can be
+       installed and hit again while its earlier victim waits, and the
+       victim's low-priority cascade then follows the normal-priority copy.
+       Two checks of the evictions fail when read by address.
+     - low
+     - Both checks are stated for one installation of a line. The
+       interface allows the order, and the L2 keeps the line that it holds
+       and returns the credit.
+     - reference model in every run, which matches a low-priority cascade
+       to the evicted installation. No run sets the case up.
+   * - K4
+     - With ``prom_grant`` low, rule 1 predicted a copy for each of 7 hits,
+       where the block sends 2, so a model built on it expects ``prom_err``
+       = 0 after an invalidation of the fourth line.
+     - low
+     - Rule 1 sends a copy when its line is next to enter the promotion
+       output register and a credit is in hand.
+     - ``+test=backpressure``, which counts 2 copies while the grant is low
+   * - K5
+     - The specification's figures listed the inclusion run's 997 of 1,000
+       as short of its bound and open, while section 7.2 said the port is
+       full.
+     - low
+     - The figure meets its bound. The 3 idle port cycles fall in the first
+       rounds of the window, while victims are claimed as the held fills
+       free their entries.
+     - ``+test=inclusion``
+   * - K6
+     - ``casc_valid`` is still high a cycle after ``rst_l2_n`` falls. The
+       cascade handshake said the L2 must take such a line, while the reset
+       section said it is lost.
+     - low
+     - The cascade handshake states that such a line is not transferred, and
+       that the block holds 8 credits again after the reset, as the RTL and
+       the testbench do.
+     - ``+test=reset_l2``, whose reset in mid-traffic shows lines 1 and 2
+       cycles after the fall

@@ -418,7 +418,10 @@ Cascade
 -------
 
 The cascade interface has no ready. Every cycle with ``casc_valid`` high
-transfers one line, which the L2 must take. Every cycle with ``casc_credit``
+transfers one line, which the L2 must take, except from the cycle in which
+``rst_l2_n`` falls until the port reaches its reset value (section 7). A line
+shown in those cycles is not transferred. The L2 drops it and returns no
+credit for it, and the block holds 8 credits again after the reset. Every cycle with ``casc_credit``
 high returns one credit. The block holds ``CASC_CREDITS`` = 8 credits after a
 clk_l2 reset and spends one on each transfer, so the number of transfers never
 exceeds 8 plus the number of credits returned. A low-priority line
@@ -586,8 +589,10 @@ Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
    its normal-priority cascade enters the cascade output register, or, when
    its line fails parity or its cascade is cancelled by a line invalidation,
    until the line enters the promotion output register.
-4. A victim read has waited 8 cycles for its data bank, or a low-priority line
-   has waited 8 cycles for credits at the head of the cascade buffer.
+4. A victim read has waited 8 cycles for its data bank, or the low-priority
+   line at the head of the cascade buffer arrived in the buffer 8 or more
+   cycles before. A line ages from its arrival, so one that waited behind
+   another can hold ``dmd_ready`` low from the cycle it reaches the head.
    ``dmd_ready`` stays low until the read has been made or the line has left.
 5. A line invalidation is in progress (section 4.7).
 
@@ -616,13 +621,22 @@ when a cascade-buffer slot is free for it. Otherwise the allocation takes an
 invalid or referenced way, or waits. Low-priority lines age, so that a stream of
 promotions cannot hold one back for ever.
 
-The testbench can check these consequences.
+The duplicate check does not cover the cascade buffer, so a line can be
+prefetched and installed again while its victim from an earlier installation
+still waits there. A low-priority cascade of that earlier installation may
+then follow a normal-priority cascade of the later one. Both carry the same
+data, because a line invalidation in between discards the waiting victim
+(section 4.7). When a low-priority cascade arrives for a line that the L2
+already holds, the L2 must keep its own copy and its replacement state, and
+return the credit as for any other transfer.
+
+The testbench can check these consequences, each for one installation of a
+line, from its fill to its eviction.
 
 * A set never holds more than four valid or pending lines.
-* A low-priority cascade carries a line that was installed, has not hit since,
-  and has not been cascaded since its fill.
-* A line that has hit is never cascaded at low priority until it is installed
-  again.
+* A low-priority cascade carries an installation that has not hit, and that
+  installation is cascaded only once.
+* An installation that has hit is never cascaded at low priority.
 
 Parity
 ------

@@ -324,15 +324,19 @@ Each shared resource serves its users in the fixed order of the table below.
      - normal-priority lines ahead of low-priority lines. A low-priority line
        leaves in a cycle without a normal-priority copy while the credits in
        hand, counting one registered at the pin in that cycle, are at least 2.
-       A low-priority line that has waited 8 cycles at the head of the
-       cascade buffer holds ``dmd_ready`` low until it leaves.
+       A low-priority line at the head of the cascade buffer holds
+       ``dmd_ready`` low until it leaves once 8 cycles have passed since it
+       arrived in the buffer. Its age counts from that arrival, not from
+       reaching the head.
 
 The rules below keep the state consistent. What each rule shows at the ports
 is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
 
 1. A promoted line's normal-priority copy enters the cascade output register
-   as soon as a credit is in hand, normally in cycle 5 from the line register.
-   The promotion enters its output register in the same cycle as its copy or
+   when the line is next to enter the promotion output register and a credit
+   is in hand, normally in cycle 5 from the line register. While
+   ``prom_grant`` is low, only the line in the promotion output register and
+   the one behind it have sent their copies. The promotion enters its output register in the same cycle as its copy or
    later, so the copy never leaves after its promotion and the L2 holds every
    line that the L1I holds.
 2. A lookup is accepted only when a promotion slot, a response slot and a
@@ -505,7 +509,9 @@ sent in a cycle without a copy can thus never delay a copy, and the port takes
 one whenever it would otherwise be idle. A victim arrives from the bank only in
 a cycle without a promoted line, so with credits returned within 4 cycles a
 low-priority line never waits at the head of the cascade buffer, and only
-victim reads age.
+victim reads age. A victim that fails its parity check at the head of the
+buffer frees its slot in its arrival cycle, so a victim read in the next cycle
+is at the head when it arrives and leaves at once.
 
 The inclusion run reaches 997 per 1,000 cycles against that bound, with 952
 promotions (commit ``25a0f78``), so the port is full and the promotion rate
@@ -607,8 +613,12 @@ except the inclusion run's figures with victims, which are those of commit
 
 The second figure falls short of one promotion per cycle because victims share
 the cascade port and the bank read with promotions (section 7.2). The third
-figure is their sum, which falls short of its bound by the unused bank cycles
-of section 7.2. It is listed as open, and so is the filter's decision rate.
+figure is their sum, which meets its bound. At commit ``97d1cdd`` the port
+was idle in 3 of the 1,200 cycles of the window (cycles 32, 33 and 104). They
+fall in the first rounds, where victims are claimed only as the fills held
+back before the window free their entries, so no victim waits for the bank
+when the copies stop. No later cycle of the port is idle. The filter's
+decision rate is listed as open.
 
 
 Clocks, Resets and Modes
