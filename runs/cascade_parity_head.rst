@@ -85,12 +85,32 @@ and the parity check into the send pointer keeps over 300 ps. The change in
 cell count is within the spread of synthesis between runs. The twelve runs
 pass at 24 entries in the simulator.
 
+Sign-off's function checks on ``97d1cdd`` (``--only
+lock,design,bench,coverage,mutants``) gave the lines below. Lines and
+branches were covered at 99.0% and 99.3%, and 28 of 30 mutants and 19 of 20
+in control logic were caught. The three survivors lie in the tag array's
+unused-way logic, a clock gate's test enable and the root gate's reset
+enable, and every mutant drawn in the cascade queue was caught. The lock
+check had nothing to compare in a worktree without the locked limits beside
+it.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  mutants      2 of 2 items passed, 812 s
+   SIGNOFF PARTIAL tours_ipb (not signed off): 4 passed; not applicable: lock
+
+The twelve runs also pass at 24 and 32 entries, and the probed runs pass,
+with no low-priority line aged at the head of the inclusion run's window.
+
 Not Checked
 ===========
 
 The trial synthesis used the project's script on copies outside the
 checkout, and the change was not taken through layout or timing sign-off.
-The probed runs were not repeated. Case K2 of the review, in which a victim
+The surviving mutants were not given better tests here. Case K2 of the review, in which a victim
 ages behind another with one credit in hand, and case K3, in which a stale
 victim follows the copy of a later installation of its line, have no
 directed test.
