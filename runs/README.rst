@@ -180,6 +180,7 @@ Record                             Subject
 ``barred_cells.rst``               small barred cells placed by the floorplan repair
 ``grt_overflow.rst``               tag band overflow, tag placement, layer shares
 ``hold_cells.rst``                 cells added by the tree, hold and routing repair
+``cascade_parity_head.rst``        a victim that fails parity at the cascade head
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
