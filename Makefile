@@ -114,6 +114,9 @@ checks:
 # Sign-off: every stage from a clean checkout to GDS, then the command and the
 # project's own checks
 # ------------------------------------------------------------------------------
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
+
 signoff: pnr-final views
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) checks
