@@ -312,12 +312,15 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        counts acceptances, and with trigger PCs over all 256 words each
        prefetched line costs about three port accesses.
      - high
-     - Open. The filter run measured 491 decisions and 372 prefetch
-       requests per 1,000 cycles, and dropped 325 of 1,091 training updates
-       in its 2,400-cycle window. One port cannot serve a
-       read for every candidate and the training writes too. The
-       specification's port budget is corrected and the miss is listed.
-     - ``+test=filter``
+     - The filter run measured 491 decisions and 372 prefetch requests per
+       1,000 cycles, and dropped 325 of 1,091 training updates in its
+       2,400-cycle window. Design change in commit ``6c6d665``: every
+       candidate is decided ahead of the queue, and an 8-word write-back
+       cache in flops takes decisions and training off the macro port. The
+       filter run now decides 1,000 candidates per 1,000 cycles and loses
+       92% of its training, which is listed. The change awaits its own
+       review.
+     - ``+test=filter``, ``+test=workload``
    * - A4
      - A clk_l2 reset shorter than the gap between two pclk edges is never
        seen in pclk, so the configuration transfer never starts and the

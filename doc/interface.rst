@@ -475,31 +475,36 @@ Candidates and the filter
 -------------------------
 
 ``cand_ready`` is 1 in every cycle from the end of initialization to the next
-clk_l2 reset, so one candidate is accepted every cycle. An accepted candidate
-passes the stages below in order and is dropped at the first one that rejects
-it.
+clk_l2 reset, so one candidate is accepted every cycle, and every accepted
+candidate is decided by the filter. An accepted candidate passes the stages
+below in order and is dropped at the first one that rejects it.
 
-1. Duplicate check. The candidate is dropped as a duplicate if its line is
-   present (valid or pending in the tag array), is held by an outstanding
-   entry, or is held by an earlier candidate that is still in the pipeline, the
-   allocation queue or allocation.
-2. Allocation queue. The queue holds 4 candidates. A candidate that finds it
-   full is dropped.
-3. Filter. The candidate at the head of the queue reads its filter counter. It
-   passes when ``PF_ENABLE`` = 1 and the counter is at least ``THRESHOLD``, or
-   when it passes as a probe. Otherwise it is dropped.
+1. Filter. The candidate's filter counter is read in the cycle after its
+   transfer and compared in the cycle after that. It passes when
+   ``PF_ENABLE`` = 1 and the counter is at least ``THRESHOLD``, or when it
+   passes as a probe. Otherwise it is dropped as filtered. A candidate that
+   passes is counted as passed.
+2. Duplicate check. The candidate is dropped as a duplicate if its line is
+   held by an outstanding entry, or by an earlier candidate that is still in
+   the pipeline, the allocation queue or allocation.
+3. Allocation queue. The queue holds 4 candidates. A candidate that finds it
+   full is dropped for lack of room.
 4. Tag read. The candidate reads the four ways of its set and is dropped as a
-   duplicate if its line is present.
-5. Allocation. The candidate is dropped if every way of its set is pending or
-   pinned. Otherwise it waits for a free outstanding entry, claims it, chooses
-   a victim (section 4.4), writes its tag with the pending bit, and sends a
-   prefetch request.
+   duplicate if its line is present (valid or pending in the tag array).
+5. Allocation. The candidate is dropped for lack of room if every way of its
+   set is pending or pinned. Otherwise it waits for a free outstanding entry,
+   claims it, chooses a victim (section 4.4), writes its tag with the pending
+   bit, and sends a prefetch request.
 
-Prefetch requests leave in the order in which their candidates were accepted.
+A change of ``PF_ENABLE`` or ``THRESHOLD`` applies to the candidates decided
+after it is in force. Candidates already past the filter go on. Prefetch
+requests leave in the order in which their candidates were accepted.
 ``preq_id`` names the claimed entry, which may be any free entry.
 
 The filter holds 4,096 2-bit saturating counters. The counter of a candidate is
 selected by the 12-bit index below, which is the XOR fold of the trigger PC.
+Bits 11:4 of the index select one of 256 filter words, and bits 3:0 the
+counter in it.
 
 ``index = cand_pc[11:0] ^ cand_pc[23:12] ^ cand_pc[35:24] ^ cand_pc[47:36]``
 
@@ -514,7 +519,6 @@ saturates at 0 and 3. The updates are these.
   (section 4.3).
 * Down, on the choice of a valid, unreferenced victim with good tag parity.
 
-An update that finds the pending-update table full is dropped and counted.
 A candidate's filter decision includes every update that was triggered before
 the cycle of the candidate's transfer and not dropped. An update is triggered
 in the first cycle of ``dmd_rsp_valid`` of the lookup that causes it, or in the
@@ -522,12 +526,21 @@ first cycle of ``preq_valid`` of the allocation that chose the victim. An update
 triggered in or after the candidate's transfer cycle may or may not be
 included.
 
+The filter keeps 8 words in a cache and holds up to 2 updates of other words
+until their word is read. An update is dropped, and counted, only when its
+word is not in the cache and is not being read into it, and two held updates
+are waiting. The filter's reads for decisions come first, so updates are
+dropped only while candidates for words outside the cache take the filter in
+nearly every cycle. The specification's Filter Scheme section gives the
+cache, its port schedule and the bounds on dropped updates.
+
 A probe gives a counter that is below the threshold a way back up. When
 ``PF_ENABLE`` = 1 and ``PROBE`` is not 0, the candidates that fail the threshold
 compare are counted, and every 2^m-th of them (m = ``PROBE``) passes as a probe
 instead of being dropped. The count restarts at a clk_l2 reset and whenever a
 new value of ``PROBE`` comes into force. A probe then goes on like any other
-passing candidate.
+passing candidate, and may still be dropped as a duplicate or for lack of
+room.
 
 Fills
 -----
@@ -728,7 +741,7 @@ credits returned as section 3.5 states.
    * - lookup transfer to ``prom_valid``
      - at most 6 cycles
      - every hit
-   * - candidates accepted
+   * - candidates accepted and decided by the filter
      - 1 per cycle
      - ``cand_valid`` held high
    * - promotions plus fills
@@ -808,9 +821,10 @@ must accept both and check that the counters agree with the one taken.
      - At most one bank read happens in a cycle. A victim read that has waited
        8 cycles holds ``dmd_ready`` low until it has been made (section 4.3).
        Every cascade carries its own line's data.
-   * - Training against a candidate read of the same filter word
-     - The candidate's decision includes the pending change, and the merged
-       word is written back once (section 4.1 gives the observable rule).
+   * - Training against a decision on the same filter word
+     - The decision includes the update if it was triggered before the
+       candidate's transfer and not dropped, and may include it otherwise
+       (section 4.1). Decisions never wait for training.
    * - Parity error on a promotion
      - ``prom_err`` = 1, no cascade of that line, no credit spent, the line is
        invalidated and counted. Training up still counts if it was the line's
@@ -956,7 +970,7 @@ Addresses are byte addresses, and address bits 1:0 are ignored.
      - ``COUNT[i]``
      - RO
      - 0 after a clk_l2 reset
-     - event counter i, i = 0 to 19 (0x100 to 0x14C)
+     - event counter i, i = 0 to 21 (0x100 to 0x154)
 
 Any other address is unmapped. An access to an unmapped address, and a write to
 ``STATUS`` or ``COUNT[i]``, completes with ``apb_pslverr`` = 1 and has no
@@ -1045,8 +1059,9 @@ with no request or fill outstanding, are exact.
 Counters
 ========
 
-The 20 counters are listed in the table below. Each counts the events of its
-row once, from the end of the last clk_l2 reset.
+The 21 counters are listed in the table below. Each counts the events of its
+row once, from the end of the last clk_l2 reset. Index 20 is reserved and
+reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -1064,17 +1079,19 @@ row once, from the end of the last clk_l2 reset.
        ``THRESHOLD`` and it is not a probe, or because ``PF_ENABLE`` = 0
    * - 2
      - candidates duplicate
-     - a candidate dropped at the duplicate check or the tag read because its
-       line is present, outstanding or held by an earlier candidate, or
-       dropped by a demand lookup of its line
+     - a candidate that passed the filter and is dropped at the duplicate
+       check or the tag read because its line is present, outstanding or
+       held by an earlier candidate, or is dropped by a demand lookup of its
+       line
    * - 3
      - candidates without room
-     - a candidate dropped because the allocation queue is full, or because
-       every way of its set is pending or pinned at allocation
+     - a candidate that passed the filter and is dropped because the
+       allocation queue is full, or because every way of its set is pending
+       or pinned at allocation
    * - 4
      - probes passed
      - a candidate below the threshold that passes as a probe (it is also
-       counted by its later outcome)
+       counted as passed)
    * - 5
      - prefetch requests
      - a transfer on ``preq_``
@@ -1112,7 +1129,8 @@ row once, from the end of the last clk_l2 reset.
      - a down update generated (section 4.1), including those then dropped
    * - 16
      - training dropped
-     - an update dropped because the pending-update table is full
+     - an update dropped because its filter word is not cached and two held
+       updates are waiting (section 4.1)
    * - 17
      - data parity errors
      - a promotion read or victim read that fails its data parity check
@@ -1122,11 +1140,16 @@ row once, from the end of the last clk_l2 reset.
    * - 19
      - line invalidations
      - a transfer on ``fill_inv_``
+   * - 21
+     - candidates passed
+     - a candidate that passes the filter, by its counter or as a probe
 
 Once the block is idle, the counters obey these relations, which the testbench
 can check.
 
-* Count 0 equals the sum of counts 1, 2, 3 and 5.
+* Count 0 equals the sum of counts 1 and 21.
+* Count 21 equals the sum of counts 2, 3 and 5, so count 0 equals the sum of
+  counts 1, 2, 3 and 5.
 * Count 5 equals the sum of counts 6 and 7.
 * Count 10 equals count 11, and count 11 equals count 12 plus the promotions
   with ``prom_err`` = 1.

@@ -20,21 +20,23 @@ cells and nine SRAM macros. The ports, registers, counters and every rule that
 is visible at them are given in the document "Tours-IPB Ports and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
-from a sign-off report, a review or a failing test. It has changed twice since,
-in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design Review", and in
-commit ``64b5da2`` for the line invalidation from the L2 (rule 12 of
-"Arbitration and Ordering"), because a stale line could otherwise be cascaded
-into the L2 after a store.
+from a sign-off report, a review or a failing test. It has changed three
+times since: in commit ``2c3e8ab`` for finding C1 of "Tours-IPB Design
+Review", in commit ``64b5da2`` for the line invalidation from the L2 (rule 12
+of "Arbitration and Ordering"), because a stale line could otherwise be
+cascaded into the L2 after a store, and in commit ``6c6d665`` for the filter
+(section 6), because the filter run decided 491 candidates per 1,000 cycles
+against the goal of 1,000.
 
 
 Design Overview
 ===============
 
-Candidates from the prefetcher enter on the west edge. Each is checked against
-the lines present, the outstanding prefetches and the candidates in flight,
-then filtered by its trigger PC. A candidate that passes claims an entry of the
-outstanding-prefetch table, reserves a way of its set, and sends a prefetch
-request to the L2. The fill returns on the south edge and is written into the
+Candidates from the prefetcher enter on the west edge. Each is filtered by its
+trigger PC, one in every cycle, and one that passes is checked against the
+lines present, the outstanding prefetches and the candidates in flight. A
+candidate that is not a duplicate claims an entry of the outstanding-prefetch
+table, reserves a way of its set, and sends a prefetch request to the L2. The fill returns on the south edge and is written into the
 data banks, with parity generated for each doubleword.
 
 Demand lookups arrive from the L1I on the north edge. A lookup reads the four
@@ -83,11 +85,12 @@ modules.
    * - Unit
      - Contents
    * - Candidate pipeline
-     - input register, PC hash to a 12-bit filter index, duplicate check,
-       4-entry allocation queue, threshold compare, probe counter
+     - input register, PC hash to a 12-bit filter index, decision stage with
+       threshold compare and probe counter, duplicate check, 4-entry
+       allocation queue
    * - Filter
-     - the filter macro, the initialization sweep, and the pending-update
-       table that holds training until it is written back
+     - the filter macro, the initialization sweep, an 8-word write-back
+       cache and 2 slots for updates of words not cached
    * - Outstanding-prefetch table
      - ``OPT_ENTRIES`` entries of line address, way, filter index and state.
        It compares the candidate and demand addresses with every entry each
@@ -232,11 +235,12 @@ and credits returned within 4 cycles.
      - handshake, 512 bits registered
    * - 1
      - tag read of all ways, table compare
-     - table and pipeline compare
+     - filter word from the cache, or macro read
      - table entry read, bank write, tag update, parity, entry freed
    * - 2
      - tag compare, hit way, line marked referenced and pinned
-     - into the allocation queue, or dropped
+     - filter decision, table and pipeline compare, into the allocation
+       queue or dropped
      -
    * - 3
      - ``dmd_rsp_valid``, bank read on a hit
@@ -258,12 +262,12 @@ and credits returned within 4 cycles.
 The hit response leaves one cycle inside its limit, and the promotion meets
 its limit exactly.
 
-The candidates in the allocation queue read the filter, oldest first, when the
-filter port is free. A candidate that passes reads the four tags of its set when the tag read
-port is free, and is dropped if its line is present. Only the queue head
-allocates, so the tags it has read stay true while it waits. It claims a free
-table entry, at the latest in the cycle after a fill frees one, so that an
-entry lives for the fill round trip plus at most 2 cycles. At the claim it
+Every candidate in the allocation queue has passed the filter. Each reads the
+four tags of its set, oldest first, when the tag read port is free, and is
+dropped if its line is present. Only the queue head allocates, so the tags it
+has read stay true while it waits. It claims a free table entry, at the latest
+in the cycle after a fill frees one, so that an entry lives for the fill round
+trip plus at most 2 cycles. At the claim it
 chooses a victim from the per-line flops, writes the new tag with the pending
 bit, and sends ``preq_``. An unreferenced valid victim is read from its bank
 into the cascade buffer at low priority, with the tag already read for its
@@ -294,8 +298,8 @@ Each shared resource serves its users in the fixed order of the table below.
        that has waited 8 cycles holds ``dmd_ready`` low until it has been
        made.
    * - Filter port
-     - write-back of a pending update that has reached its limit, candidate
-       read, other write-backs
+     - decision read, then write-back of a dirty cached word, then read for
+       a waiting update (section 6.3)
    * - Cascade port
      - normal-priority lines ahead of low-priority lines. A low-priority line
        leaves only while the credits in hand, counting one registered at the
@@ -344,9 +348,10 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
 8. A stray fill is accepted, discarded without any write and counted. A fill
    is stray unless its entry is waiting at the fill's transfer and is still
    waiting when the fill is handled.
-9. A candidate that finds the allocation queue full, or every way of its set
-   pending or pinned, is dropped and counted. Only candidates in the queue
-   read the filter.
+9. Every candidate is decided by the filter before the duplicate check and
+   the allocation queue. A candidate that passes and finds the allocation
+   queue full, or every way of its set pending or pinned, is dropped and
+   counted apart from the filter's drops.
 10. Tag parity is checked on every lookup and allocation read, and data parity
     on every promotion and victim read. A bad line is invalidated and counted,
     and is never cascaded.
@@ -384,38 +389,211 @@ The buffer applies the scheme with these changes.
 * A candidate passes when its counter is at least ``THRESHOLD`` (2 at reset).
   Counters start at 2.
 * A counter below the threshold would never rise again, because its candidates
-  are never prefetched. One in 2^m candidates dropped by the filter therefore
-  passes as a counted probe (m = ``PROBE``, 4 at reset).
+  are never prefetched. One in 2^m candidates that fail the threshold
+  therefore passes as a counted probe (m = ``PROBE``, 4 at reset).
 
-The filter macro has one unmasked port, so training is not written by a
-read-modify-write of its own. An update is held as a per-counter change in a
-pending-update table of 8 entries indexed by filter word. A candidate read of
-that word applies the change to its decision, and the merged word is written
-back with one write. An entry that must leave the table without a candidate
-read takes one read and one write. A prefetched line therefore costs the port
-one candidate read and, for its training, one write if a candidate read of the
-same word merges it, or a read and a write if none does. Candidates that fail
-the threshold cost a read each as well.
+The scheme below replaced the queue-head filter read of the frozen RTL in
+commit ``6c6d665``, because the filter run decided only 491 candidates per
+1,000 cycles against the requirement of one candidate filtered per cycle.
+It is a design change, and a separate review of it will follow.
 
-When the trigger PCs of the workload fall on a few words, most updates merge,
-and the port carries about 0.8 accesses per cycle at 0.4 lines per cycle. When
-they spread over all 256 words, few updates merge, a line costs about three
-accesses, and 0.39 lines per cycle would need about 1.17 accesses per cycle.
-The port then limits the prefetch bandwidth, and updates that find the table
-full are dropped and counted. The workload run's target for such drops is 0.
+Decision
+--------
 
-The filter decides at most one candidate per cycle, and only the candidates
-that find room in the allocation queue. With ``cand_valid`` held high and
-trigger PCs over all 256 words, the filter run measured 491 decisions and 372
-prefetch requests per 1,000 cycles, and 325 of 1,091 training updates were
-dropped in its window of 2,400 cycles (section 7.3). The
-requirement of one candidate filtered per cycle is therefore not met, and it
-is listed as open. A single-port counter macro cannot give a read to every
-candidate and also take the training writes, so meeting it needs the counters
-that candidates read to be held elsewhere than in that macro.
+Every accepted candidate is decided by the filter, one in each cycle, ahead
+of the duplicate check and the allocation queue. In cycle 1 the candidate's
+filter word is looked up in a word cache held in flops, and a word that is
+not cached is read from the macro. In cycle 2 the counter is taken from the
+cache or from the word read, with any waiting update of that word applied,
+and compared with ``THRESHOLD``. A candidate that fails is dropped and
+counted as filtered, unless it passes as a probe. A candidate that passes is
+counted as passed, and is then dropped as a duplicate, dropped for lack of
+room, or placed in the allocation queue. Counters 1 and 21 of "Tours-IPB
+Ports and Registers" therefore add up to the candidates accepted.
 
-After a clk_l2 reset a sweep writes the 256 words to counters of 2, one word a
-cycle, before the candidate port opens.
+Word cache and update slots
+---------------------------
+
+The filter holds the state of the table below beside the macro, 376 flops in
+all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - State
+     - Contents
+   * - Word cache
+     - 8 entries, each with a valid and a dirty bit, the word number
+       ``index[11:4]`` and the word's 16 counters
+   * - Update slots
+     - 2 entries, each with a valid bit, the 12-bit counter index and the
+       direction of one update, kept in the order of arrival
+   * - Read register
+     - the word number of the macro read made in the last cycle, and whether
+       one was made
+   * - Rotation pointer
+     - the entry after the one last filled
+
+The cache and the slots follow the rules below.
+
+1. A word read from the macro, for a decision or for a waiting update, is
+   placed in the cache when an entry is free. An entry is free when it is
+   invalid, or clean and untouched by an update in that cycle. The free
+   entry is taken from the rotation pointer on, so that a new set of words
+   replaces the old one. A word read when no entry is free serves that cycle
+   only.
+2. A word arrives in the cycle after its read. A candidate whose word arrives
+   in its cycle 1 takes its counter from the arriving word and makes no read,
+   so a word is never read while it is arriving, and a word placed in the
+   cache is never also read from the macro.
+3. An update of a cached word changes the counter in its entry, which becomes
+   dirty. An update of the word placed in that cycle is applied to the placed
+   word. An update of any other word waits in a slot, or is dropped and
+   counted if both slots are taken.
+4. When a word arrives, the waiting updates of that word are applied to it in
+   the order of arrival, for the decision and for the entry. If the word is
+   placed, those slots are freed and the entry is dirty. Otherwise the slots
+   wait for the next read of the word.
+5. A dirty entry is never replaced. It becomes clean when it is written back,
+   unless an update changes it in the cycle of the write.
+
+Up and down updates of one counter in the same cycle cancel. A word held in
+a slot never has an entry, and an entry's word is never held in a slot.
+
+Port schedule
+-------------
+
+The macro has one port, with a read returning its word in the next cycle. In
+each cycle the port does at most one access, chosen in the order below.
+
+1. Sweep write, during initialization only.
+2. Decision read, for a candidate in cycle 1 whose word is neither cached nor
+   arriving.
+3. Write-back of the lowest dirty entry.
+4. Read of the word of the oldest waiting update, unless that word arrives in
+   this cycle.
+
+A decision read never waits, so the filter decides one candidate in every
+cycle whatever training does. A cycle is free for the last two accesses when
+it has no candidate in cycle 1, or when that candidate's word is cached or
+arriving.
+
+Port budget
+-----------
+
+Training needs one write for every dirty entry written back, and one read for
+every update whose word no decision brings in. The budget therefore rests on
+how often a decision finds its word in the cache. The table below gives the
+two bounding cases, measured at commit ``914b87e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Trigger PCs
+     - Decision reads per 1,000 cycles
+     - Free cycles per 1,000 cycles
+     - Updates per 1,000 cycles
+     - Updates lost (run)
+   * - at most 8 words
+     - 0 once each word is placed
+     - 1,000
+     - 358
+     - 0 of 1,218 (``workload``)
+   * - all 256 words, a new word every cycle
+     - at least 969
+     - at most 31
+     - 368
+     - 949 of 1,031 (``filter``)
+
+With at most 8 words, each word is placed at its first read. A placed word
+is replaced only by another read, and none is made while every word hits, so
+no decision uses the port. Every update lands in a cached entry, and every
+cycle is free for the write-backs, at most one for each update. The port
+then carries at most the update rate, about 0.36 accesses per cycle in the
+workload run, whose eight trigger PCs fold to eight words, and no update is
+lost.
+
+With the trigger PCs spread over all 256 words, each word returns once in
+256 candidates. A clean entry is replaced within 8 reads, long before its
+word returns, so only dirty entries are ever hit, each at most once in 256
+cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. Each free
+cycle writes back one entry or reads one slot's word, and each word gathers
+about one update between two of its reads, so at most about 31 updates in
+1,000 cycles can be kept. The rest are lost. The filter run kept 82 of 1,031
+updates over 2,799 cycles, 29 in 1,000 cycles.
+
+Training loss
+-------------
+
+Decisions come first, and training takes only the port cycles that decisions
+leave. An update is lost only when its word is neither cached nor arriving
+and both slots hold updates. Every lost update is counted (counter 16).
+
+* With trigger PCs on at most 8 words, no update is lost once each word has
+  been placed. A word is placed at its first read unless every entry is
+  dirty, which lasts until the first free cycle after a change of words.
+* With a candidate in every cycle and trigger PCs on more words than the
+  cache holds, at most the free cycles of the port, one for each dirty word
+  hit, carry training, and the rest is lost. The spread order of the filter
+  run is the worst case, at about 31 kept updates per 1,000 cycles.
+
+A lost update leaves its counter at the older value, so the filter follows a
+PC's usefulness more slowly, but no decision waits for it. The loss of the
+filter run is listed as an open item (``filter_training_loss``).
+
+Cases
+-----
+
+The cases below show the rules at work. Cycle 0 is the candidate's transfer,
+so its cycle 1 makes the lookup and its cycle 2 the decision. An update made
+in cycle t is seen by every candidate transferred in cycle t or later. An up
+update is made in the first cycle of the ``dmd_rsp_valid`` of its lookup, or
+earlier when the response waits. A down update is made in the cycle after its
+claim, no later than the first cycle of the ``preq_valid`` of that
+allocation.
+
+Training against a decision on one word. Let word W hold counter c at 2 with
+``THRESHOLD`` at 3, and let a first hit make an up update of c in cycle t.
+
+* W cached. The entry holds 3 and is dirty from cycle t + 1. A candidate on c
+  transferred in cycle t finds the entry in cycle t + 1 and passes. Its
+  lookup leaves the port free, so the entry is written back in that cycle if
+  it is the lowest dirty one. A candidate transferred in cycle t - 1 took
+  its counter in cycle t, before the update, and is filtered.
+* W not cached, read in cycle t for a candidate X on c. The update waits in
+  a slot. The word arrives in cycle t + 1, the slot is applied, X is decided
+  with 3 and passes, and W is placed dirty with 3 if an entry is free.
+* W arriving in cycle t. The update is applied to the placed word, so the
+  entry holds 3 from cycle t + 1. The candidate decided in cycle t from the
+  arriving word, and one whose cycle 1 is t, took 2.
+* W arriving in cycle t with no free entry. The update waits in a slot, and
+  the next read of W applies it.
+
+Reset and the initialization sweep. A clk_l2 reset clears the valid bits of
+the entries, the slots and the read register, and sets the rotation pointer
+to entry 0. The cached words, dirty or not, are dropped without a write, since
+the sweep then writes every word to counters of 2 (``0xAAAA_AAAA``), one word
+a cycle for 256 cycles. No candidate is accepted before the sweep and the
+configuration transfer are complete, and no update is made, so the first
+decision reads the macro and finds 2.
+
+A full cache. When all 8 entries are dirty, a word read is placed nowhere.
+Decisions on other words read the macro and apply their waiting updates, and
+their slots stay taken. Further updates of uncached words fill the two slots
+and are then lost. The first free cycle writes back the lowest dirty entry,
+which then takes the next word read. A cycle without a candidate, or one
+whose candidate hits a dirty entry, is such a cycle.
+
+The probe path. A candidate that fails the threshold, with ``PF_ENABLE`` at 1
+and ``PROBE`` not 0, advances the probe count, and the 2^m-th of them passes
+as a probe instead. A probe is counted as a probe (counter 4) and as passed
+(counter 21), and then meets the duplicate check and the queue like any other
+passing candidate, so it can still be dropped as a duplicate or for lack of
+room. Since every candidate is decided, the count includes candidates for
+lines already present and candidates that find the queue full, which the
+queue-head filter read never counted.
 
 
 Throughput
@@ -474,9 +652,9 @@ promotion slots for one promotion per cycle.
 Figures
 -------
 
-The testbench's workload run (``+test=workload``) measures the figures below
-and prints each as a ``FIGURE`` line. The limits are those of the sign-off
-configuration.
+The testbench prints each figure below as a ``FIGURE`` line. The limits are
+those of the sign-off configuration, which takes the decision rate from the
+filter run and the others from the workload run (``+test=workload``).
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +663,10 @@ configuration.
    * - Figure
      - Meaning
      - Limit
-   * - ``candidates_per_kcycle``
-     - candidates accepted per 1,000 cycles with ``cand_valid`` held high
+   * - ``filter_decisions_per_kcycle``
+     - candidates decided by the filter (counters 1 and 21) per 1,000 cycles
+       of ``cand_valid`` held high, filter run, trigger PCs over all 256
+       words
      - at least 1000
    * - ``promote_fill_per_kcycle``
      - promotions plus fills per 1,000 cycles over the burst
@@ -502,7 +682,7 @@ configuration.
      - ``prefetch_lines_per_kcycle * 0.06 / outstanding_peak``
      - at least 0.94
    * - ``training_dropped``
-     - training updates dropped in the run
+     - training updates dropped in the workload run
      - 0 (project target)
    * - ``lookup_hit_cycles``
      - largest lookup-to-response latency
@@ -511,8 +691,11 @@ configuration.
      - largest lookup-to-``prom_valid`` latency of a hit
      - at most 6
 
-Other runs print the figures below, which the directed cases of the design
-review need. The values are those of the testbench at commit ``2643f43``.
+The runs also print the figures below, which the filter's budget and the
+directed cases of the design review need. The filter and workload figures
+count from an idle point before the candidate stream to one after it, per
+1,000 cycles of ``cand_valid`` held high. The values are those of the
+testbench at commit ``914b87e``.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +705,34 @@ review need. The values are those of the testbench at commit ``2643f43``.
      - Run
      - Meaning
      - Value
+   * - ``candidates_per_kcycle``
+     - workload
+     - candidates accepted per 1,000 cycles with ``cand_valid`` held high
+     - 1000
+   * - ``workload_decisions_per_kcycle``
+     - workload
+     - candidates decided by the filter, eight trigger PCs on eight words
+     - 1000
+   * - ``workload_training_updates_per_kcycle``
+     - workload
+     - training updates generated (counters 14 and 15)
+     - 358
+   * - ``workload_training_lost_per_kcycle``
+     - workload
+     - training updates lost (counter 16)
+     - 0
+   * - ``filter_training_updates_per_kcycle``
+     - filter
+     - training updates generated, trigger PCs over all 256 words
+     - 368
+   * - ``filter_training_lost_per_kcycle``
+     - filter
+     - training updates lost in the same phase
+     - 339
+   * - ``filter_prefetch_lines_per_kcycle``
+     - filter
+     - prefetch requests in the same phase
+     - 380
    * - ``sustained_promotions_per_kcycle``
      - inclusion
      - promotions per 1,000 cycles with a hit offered every cycle and every
@@ -536,28 +747,16 @@ review need. The values are those of the testbench at commit ``2643f43``.
      - largest lookup-to-``prom_valid`` latency while a victim read and a
        low-priority line have aged
      - 6
-   * - ``filter_decisions_per_kcycle``
-     - filter
-     - candidates whose counter was read and decided per 1,000 cycles, with
-       ``cand_valid`` held high and trigger PCs over all 256 words
-     - 491
-   * - ``spread_prefetch_lines_per_kcycle``
-     - filter
-     - prefetch requests per 1,000 cycles in the same window
-     - 372
-   * - ``spread_training_dropped``
-     - filter
-     - training updates dropped in the same window of 2,400 cycles
-     - 325
    * - ``invalidate_cycles``
      - invalidate
      - largest time from ``fill_inv_valid`` to the transfer of the line
        invalidation
-     - 9 (bound 24)
+     - 10 (bound 24)
 
-The second figure falls short of one promotion per cycle because victim reads
-share the one bank read per cycle, and an aged victim holds ``dmd_ready`` low.
-Both this and the filter's decision rate are listed as open.
+The promotion rate with victims falls short of one promotion per cycle
+because victim reads share the one bank read per cycle, and an aged victim
+holds ``dmd_ready`` low. It is listed as open, and so is the filter run's
+training loss (section 6.5).
 
 
 Clocks, Resets and Modes
