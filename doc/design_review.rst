@@ -318,7 +318,7 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        candidate is decided ahead of the queue, and an 8-word write-back
        cache in flops takes decisions and training off the macro port. The
        filter run now decides 1,000 candidates per 1,000 cycles and loses
-       92% of its training, which is listed. The change awaits its own
+       91% of its training, which is listed. The change awaits its own
        review.
      - ``+test=filter``, ``+test=workload``
    * - A4

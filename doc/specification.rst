@@ -485,7 +485,7 @@ Port budget
 Training needs one write for every dirty entry written back, and one read for
 every update whose word no decision brings in. The budget therefore rests on
 how often a decision finds its word in the cache. The table below gives the
-two bounding cases, measured at commit ``914b87e``.
+two bounding cases, measured at commit ``7119e54``.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +504,8 @@ two bounding cases, measured at commit ``914b87e``.
    * - all 256 words, a new word every cycle
      - at least 969
      - at most 31
-     - 368
-     - 949 of 1,031 (``filter``)
+     - 369
+     - 944 of 1,033 (``filter``)
 
 With at most 8 words, each word is placed at its first read. A placed word
 is replaced only by another read, and none is made while every word hits, so
@@ -520,9 +520,9 @@ With the trigger PCs spread over all 256 words, each word returns once in
 word returns, so only dirty entries are ever hit, each at most once in 256
 cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. Each free
 cycle writes back one entry or reads one slot's word, and each word gathers
-about one update between two of its reads, so at most about 31 updates in
-1,000 cycles can be kept. The rest are lost. The filter run kept 82 of 1,031
-updates over 2,799 cycles, 29 in 1,000 cycles.
+about one update between two of its reads, so about one update can be kept
+for each free cycle, some 31 in 1,000 cycles. The rest are lost. The filter
+run kept 89 of 1,033 updates over 2,799 cycles, 32 in 1,000 cycles.
 
 Training loss
 -------------
@@ -695,7 +695,7 @@ The runs also print the figures below, which the filter's budget and the
 directed cases of the design review need. The filter and workload figures
 count from an idle point before the candidate stream to one after it, per
 1,000 cycles of ``cand_valid`` held high. The values are those of the
-testbench at commit ``914b87e``.
+testbench at commit ``7119e54``.
 
 .. list-table::
    :header-rows: 1
@@ -724,15 +724,15 @@ testbench at commit ``914b87e``.
    * - ``filter_training_updates_per_kcycle``
      - filter
      - training updates generated, trigger PCs over all 256 words
-     - 368
+     - 369
    * - ``filter_training_lost_per_kcycle``
      - filter
      - training updates lost in the same phase
-     - 339
+     - 337
    * - ``filter_prefetch_lines_per_kcycle``
      - filter
      - prefetch requests in the same phase
-     - 380
+     - 381
    * - ``sustained_promotions_per_kcycle``
      - inclusion
      - promotions per 1,000 cycles with a hit offered every cycle and every
