@@ -80,6 +80,15 @@ macros.
      - 27 edges
      - 0
      - 9,531, 57,579
+   * - filter decisions
+     - ``6c6d665``
+     - placement
+     - +89.3
+     - 0
+     - +3.6 (ideal clocks)
+     - 0.0995 (placer)
+     - not routed
+     - 9,142, 56,036
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -92,6 +101,7 @@ Record                             Subject
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
+``filter_decisions.rst``           every candidate decided, filter word cache
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
