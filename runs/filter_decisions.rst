@@ -193,9 +193,15 @@ Open items
 
 The filter run loses 91% of its training, 337 updates per 1,000 cycles.
 With a candidate in every cycle on a new word, only hits on dirty cached
-words free the port, at most 8 cycles in 256. This is listed in
-``signoff/pending`` as ``filter_training_loss``. The workload run loses
-none.
+words free the port, at most 8 cycles in 256. The testbench's design probes
+(``make sim-bench-probes``) counted the port's accesses in that phase.
+
+.. code-block:: text
+
+   probe: 2762 filter reads and 36 writes in 2799 cycles
+
+This is listed in ``signoff/pending`` as ``filter_training_loss``. The
+workload run loses none.
 
 The first mutant check of the change caught 24 of 30 mutants, against 26
 needed. Five survivors each broke one counter of one cache entry: counters
