@@ -161,6 +161,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0
      - 0
      - 9,711, 54,391
+   * - filter decisions
+     - ``6c6d665``
+     - placement
+     - +89.3
+     - 0
+     - +3.6 (ideal clocks)
+     - 0.0995 (placer)
+     - not routed
+     - 9,142, 56,036
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -181,6 +190,7 @@ Record                             Subject
 ``grt_overflow.rst``               tag band overflow, tag placement, layer shares
 ``hold_cells.rst``                 cells added by the tree, hold and routing repair
 ``cascade_parity_head.rst``        a victim that fails parity at the cascade head
+``filter_decisions.rst``           every candidate decided, filter word cache
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
