@@ -658,9 +658,11 @@ The tag array keeps a parity bit over each 35-bit tag and an even parity bit
 over each doubleword of the line. Tag parity is written at allocation and data
 parity at the fill.
 
-Tag parity is checked on every lookup and allocation read of a set. A valid way
-with bad tag parity never hits. It is invalidated at the read that finds it,
-without a cascade or training, and is counted once.
+Tag parity is checked on every lookup, allocation and line invalidation read
+of a set. A valid way with bad tag parity never hits. It is invalidated at the
+read that finds it, without a cascade or training, and is counted once. A line
+invalidation therefore also clears every way of its set whose tag fails
+parity, since such a way may hold the invalidated line under a corrupted tag.
 
 Data parity is checked on every promotion read and victim read. A promotion
 read with a parity error is transferred with ``prom_err`` = 1, its
@@ -845,7 +847,7 @@ must accept both and check that the counters agree with the one taken.
        first hit.
    * - Parity error on a victim
      - No cascade, the line is counted, and training down still counts.
-   * - Bad tag parity on a lookup or allocation read
+   * - Bad tag parity on a lookup, allocation or line invalidation read
      - The way is invalidated and counted once. It never hits and is never
        cascaded or trained.
    * - Stray fill (id out of range, or entry not waiting)

@@ -50,6 +50,10 @@ changes since then and the reason for each.
      - a fourth cascade slot, for the inclusion run, in which promotions and
        victims left the cascade port idle in one cycle of about 18 (section
        7.2)
+   * - ``bde17eb``
+     - a line invalidation's tag read checks tag parity, and drops and counts
+       every bad valid way of its set, because a bad tag of the invalidated
+       line was left valid and uncounted (parity run)
    * - ``6c6d665``
      - the filter decides every candidate, one per cycle, ahead of the
        allocation queue, with a write-back cache of filter words (section 6),
@@ -382,8 +386,8 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    the allocation queue. A candidate that passes and finds the allocation
    queue full, or every way of its set pending or pinned, is dropped and
    counted apart from the filter's drops.
-10. Tag parity is checked on every lookup and allocation read, and data parity
-    on every promotion and victim read. A bad line is invalidated and counted,
+10. Tag parity is checked on every lookup, allocation and line invalidation
+    read, and data parity on every promotion and victim read. A bad line is invalidated and counted,
     and is never cascaded.
 11. ``INVALIDATE_ALL`` clears every line and marks every outstanding entry, so
     its fill is discarded.
