@@ -191,6 +191,7 @@ Record                             Subject
 ``hold_cells.rst``                 cells added by the tree, hold and routing repair
 ``cascade_parity_head.rst``        a victim that fails parity at the cascade head
 ``filter_decisions.rst``           every candidate decided, filter word cache
+``invalidation_parity.rst``        tag parity on a line invalidation's read
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
