@@ -89,9 +89,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # In ps. The flow's hold is an estimate ahead of extraction, so it is repaired
-# to 4 ps, and global routing and the ECO round on extracted wires mend the few
-# ends that then miss. At 10 ps the step padded about 2,000 more ends.
-export HOLD_SLACK_MARGIN      = 4
+# to 10 ps, and global routing and the ECO round on extracted wires mend the
+# few ends that then miss. At 4 ps the step saved about 2,000 cells, but the
+# ECO round then met 1,837 misses on extracted wires and sign-off still found
+# hold misses of up to 7.9 ps into the data macros (layout of 98487ac).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ------------------------------------------------------------------------------

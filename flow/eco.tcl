@@ -76,15 +76,31 @@ repair_design_helper
 repair_timing_helper -setup
 
 # On extracted wires only real hold misses are mended, with the hold cells
-# freed as in the clock tree step. The flow's own extraction reads hold about
-# 4 ps better than sign-off's, so on it the ends are aimed 5 ps past zero.
+# freed as in the clock tree step. The flow extracts one RC corner and times
+# the fast corner on it, so it reads hold a few ps better than sign-off's
+# minimum RC, and on it the ends are aimed 5 ps past zero.
 if {[info exists ::env(REPAIR_HOLD_TCL)]} {
     source $::env(REPAIR_HOLD_TCL)
 }
+# The macros ask 50 ps of hold at their inputs, and sign-off read those paths
+# up to 10 ps worse than this extraction (fill data into the data macros'
+# write data, layout of 3af7372). The round keeps 10 ps more there.
+set macro_clock_pins [get_pins {*.u_ram.u_ram/clk *.u_ram.u_regfile/wclk *.u_ram.u_regfile/rclk}]
+if {[llength $macro_clock_pins] != 13} {
+    error "ECO: found [llength $macro_clock_pins] macro clock pins, expected 13"
+}
+set_clock_uncertainty -hold 18 $macro_clock_pins
+
 set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" ? 0 : 5}]
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
+
+# Hold cells drive their loads at the slow corner too, and sign-off found 3 of
+# them just over the 320 ps slew limit on the same layout, so the round
+# repairs slew again after them, with a margin for the extraction's spread
+set ::env(SLEW_MARGIN) 10
+repair_design_helper
 
 # Only new and resized cells move: the others are locked while the rows are
 # legalized.
