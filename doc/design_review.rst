@@ -495,3 +495,80 @@ that fails on the RTL before it.
        the testbench do.
      - ``+test=reset_l2``, whose reset in mid-traffic shows lines 1 and 2
        cycles after the fall
+
+The filter that decides one candidate per cycle (``6c6d665``) changed the
+architecture, so it had the same review. Its findings are given below. Each
+fix that changes the RTL has a directed test in the filter run that fails on
+the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Counter 0x010 at 3 with word 1 not cached and both slots empty, and
+       an up and a down on it in one cycle. The two updates took the two
+       slots and were applied in turn, so the next candidate on 0x010 was
+       decided with 2, where the specification gives 3 and ``THRESHOLD`` 3
+       passes it. With one slot free the down was dropped and counted.
+     - high
+     - Fixed in ``988c5f0``. The filter cancels an up and a down on the
+       same counter before either reaches an entry or a slot. The
+       specification and "Tours-IPB Ports and Registers" state the cancel
+       and that the up takes the last free slot. The reference model
+       cancels the two in its counter bounds.
+     - ``+test=filter``, whose sweep of offsets shows no cancel before the
+       fix (``PP PP FF FF FF`` against ``PP PP PF FF FF``)
+   * - F2
+     - All 8 entries dirty, then candidates on 8 new words in every cycle.
+       After one idle cycle every free cycle wrote back the lowest dirty
+       entry, entry 0, which the new words kept refilling, so entries 1 to
+       7 were never written back and updates were lost without a bound.
+       With no idle cycle nothing is written back at all.
+     - medium
+     - Fixed in ``75ea014``. The write-back is the first dirty entry from
+       the rotation pointer on. The specification states that write-backs
+       stop while every candidate misses the cache, that this loss has no
+       bound, and what ends it. The case with no idle cycle is not fixed,
+       because a write-back there would delay a decision, and it is listed
+       as open (``filter_full_cache_held``).
+     - ``+test=filter``, whose change of words after a gap drops 216
+       updates in its last 1,000 cycles before the fix and none after. The
+       switch with all 8 entries dirty and no gap is not reproduced.
+   * - F3
+     - The port budget gave about one update per word between two of its
+       reads, where 368 updates per 1,000 cycles give 0.37, and bounded the
+       kept updates by the free cycles, where landings in cached entries
+       and two slot updates for each write-back allow about 73 per 1,000
+       cycles.
+     - medium
+     - The specification derives the bound from landings plus two updates
+       for each free cycle, and gives the measured 30 per 1,000 cycles with
+       its run.
+     - ``+test=filter`` (``filter_training_lost_per_kcycle``)
+   * - F4
+     - The decision took its counter in cycle 2 by the specification, but
+       the RTL registers a cached counter in cycle 1, so an update of the
+       entry in the candidate's cycle 1 is not seen while one sent to a
+       slot is.
+     - low
+     - The specification takes a cached or arriving counter in cycle 1 and
+       only a word read from the macro in cycle 2, as the RTL does.
+     - none. The RTL is unchanged, and the interface leaves an update
+       triggered in the candidate's transfer cycle or later open.
+   * - F5
+     - "Training loss" lost an update only when its word was neither cached
+       nor arriving, and the ports document added "nor being read", where
+       the RTL also drops an update of a word that arrives but is not
+       placed. Port access 4 skipped a word that arrives without saying
+       what is read instead.
+     - low
+     - Both documents lose an update only when its word is neither cached
+       nor placed in that cycle and both slots are taken. Port access 4
+       reads the word of the oldest slot whose word does not arrive.
+     - ``+test=filter`` ("updates dropped while decisions fill the port")

@@ -529,10 +529,13 @@ first cycle of ``preq_valid`` of the allocation that chose the victim. An update
 triggered in or after the candidate's transfer cycle may or may not be
 included.
 
-The filter keeps 8 words in a cache and holds up to 2 updates of other words
-until their word is read. An update is dropped, and counted, only when its
-word is not in the cache and is not being read into it, and two held updates
-are waiting. The filter's reads for decisions come first, so updates are
+An up and a down update of the same counter in the same cycle cancel, so
+neither changes the counter or is dropped. The filter keeps 8 words in a
+cache and holds up to 2 updates of other words until their word is read. An
+update is dropped, and counted, only when its word is neither in the cache
+nor placed in it in that cycle, and two held updates are waiting. When one
+place is left for two updates of the same cycle, the up takes it and the
+down is dropped. The filter's reads for decisions come first, so updates are
 dropped only while candidates for words outside the cache take the filter in
 nearly every cycle. The specification's Filter Scheme section gives the
 cache, its port schedule and the bounds on dropped updates.
@@ -1145,8 +1148,8 @@ reads 0.
      - a down update generated (section 4.1), including those then dropped
    * - 16
      - training dropped
-     - an update dropped because its filter word is not cached and two held
-       updates are waiting (section 4.1)
+     - an update dropped because its filter word is neither cached nor
+       placed in that cycle and two held updates are waiting (section 4.1)
    * - 17
      - data parity errors
      - a promotion read or victim read that fails its data parity check

@@ -425,20 +425,26 @@ The buffer applies the scheme with these changes.
 The scheme below replaced the queue-head filter read of the frozen RTL in
 commit ``6c6d665``, because the filter run decided only 491 candidates per
 1,000 cycles against the requirement of one candidate filtered per cycle.
-It is a design change, and a separate review of it will follow.
+It is a design change, and its review is answered by cases F1 to F5 of
+"Tours-IPB Design Review".
 
 Decision
 --------
 
 Every accepted candidate is decided by the filter, one in each cycle, ahead
 of the duplicate check and the allocation queue. In cycle 1 the candidate's
-filter word is looked up in a word cache held in flops, and a word that is
-not cached is read from the macro. In cycle 2 the counter is taken from the
-cache or from the word read, with any waiting update of that word applied,
-and compared with ``THRESHOLD``. A candidate that fails is dropped and
-counted as filtered, unless it passes as a probe. A candidate that passes is
-counted as passed, and is then dropped as a duplicate, dropped for lack of
-room, or placed in the allocation queue. Counters 1 and 21 of "Tours-IPB
+filter word is looked up in a word cache held in flops. A counter found in
+the cache, or in a word arriving from the macro in that cycle, is taken in
+cycle 1. A word found in neither is read from the macro, and its counter is
+taken in cycle 2 with any waiting update of that word applied. The counter
+is compared with ``THRESHOLD`` in cycle 2. An update of a cached entry in
+the candidate's cycle 1 is therefore not seen, while one sent to a slot in
+that cycle is applied to the word read for the candidate.
+
+A candidate that fails is dropped and counted as filtered, unless it passes
+as a probe. A candidate that passes is counted as passed, and is then
+dropped as a duplicate, dropped for lack of room, or placed in the
+allocation queue. Counters 1 and 21 of "Tours-IPB
 Ports and Registers" therefore add up to the candidates accepted.
 
 Word cache and update slots
@@ -477,10 +483,13 @@ The cache and the slots follow the rules below.
    in its cycle 1 takes its counter from the arriving word and makes no read,
    so a word is never read while it is arriving, and a word placed in the
    cache is never also read from the macro.
-3. An update of a cached word changes the counter in its entry, which becomes
-   dirty. An update of the word placed in that cycle is applied to the placed
-   word. An update of any other word waits in a slot, or is dropped and
-   counted if both slots are taken.
+3. An up and a down update of the same counter in the same cycle cancel
+   before anything else, so neither changes the counter, takes a slot or is
+   dropped. An update of a cached word changes the counter in its entry,
+   which becomes dirty. An update of the word placed in that cycle is applied
+   to the placed word. An update of any other word waits in a slot, or is
+   dropped and counted if both slots are taken. When a single slot is free
+   for two updates of one cycle, the up takes it and the down is dropped.
 4. When a word arrives, the waiting updates of that word are applied to it in
    the order of arrival, for the decision and for the entry. If the word is
    placed, those slots are freed and the entry is dirty. Otherwise the slots
@@ -488,8 +497,8 @@ The cache and the slots follow the rules below.
 5. A dirty entry is never replaced. It becomes clean when it is written back,
    unless an update changes it in the cycle of the write.
 
-Up and down updates of one counter in the same cycle cancel. A word held in
-a slot never has an entry, and an entry's word is never held in a slot.
+A word held in a slot never has an entry, and an entry's word is never held
+in a slot.
 
 Port schedule
 -------------
@@ -500,14 +509,17 @@ each cycle the port does at most one access, chosen in the order below.
 1. Sweep write, during initialization only.
 2. Decision read, for a candidate in cycle 1 whose word is neither cached nor
    arriving.
-3. Write-back of the lowest dirty entry.
-4. Read of the word of the oldest waiting update, unless that word arrives in
-   this cycle.
+3. Write-back of the first dirty entry from the rotation pointer on.
+4. Read of the word of the oldest waiting update whose word does not arrive
+   in this cycle. When the oldest slot's word arrives, the next slot's word
+   is read instead, if that slot holds an update.
 
 A decision read never waits, so the filter decides one candidate in every
 cycle whatever training does. A cycle is free for the last two accesses when
 it has no candidate in cycle 1, or when that candidate's word is cached or
-arriving.
+arriving. Write-backs start at the rotation pointer because new words are
+placed from it on. A fixed lowest-index choice would clean the same entry in
+every free cycle while new words refill it.
 
 Port budget
 -----------
@@ -515,7 +527,8 @@ Port budget
 Training needs one write for every dirty entry written back, and one read for
 every update whose word no decision brings in. The budget therefore rests on
 how often a decision finds its word in the cache. The table below gives the
-two bounding cases, measured at commit ``7119e54``.
+two bounding cases, measured by the workload and filter runs of testbench
+``dd6dfea`` on RTL ``75ea014``.
 
 .. list-table::
    :header-rows: 1
@@ -526,19 +539,20 @@ two bounding cases, measured at commit ``7119e54``.
      - Free cycles per 1,000 cycles
      - Updates per 1,000 cycles
      - Updates lost (run)
-   * - at most 8 words
-     - 0 once each word is placed
+   * - at most 8 words, each placed
+     - 0
      - 1,000
      - 358
      - 0 of 1,218 (``workload``)
    * - all 256 words, a new word every cycle
      - at least 969
      - at most 31
-     - 369
-     - 944 of 1,033 (``filter``)
+     - 364
+     - 938 of 1,021 (``filter``)
 
-With at most 8 words, each word is placed at its first read. A placed word
-is replaced only by another read, and none is made while every word hits, so
+With at most 8 words, each word is placed at its first read unless every
+entry is dirty (see "Training loss" below). A placed word is replaced only by
+another read, and none is made while every word hits, so
 no decision uses the port. Every update lands in a cached entry, and every
 cycle is free for the write-backs, at most one for each update. The port
 then carries at most the update rate, about 0.36 accesses per cycle in the
@@ -548,26 +562,44 @@ lost.
 With the trigger PCs spread over all 256 words, each word returns once in
 256 candidates. A clean entry is replaced within 8 reads, long before its
 word returns, so only dirty entries are ever hit, each at most once in 256
-cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. Each free
-cycle writes back one entry or reads one slot's word, and each word gathers
-about one update between two of its reads, so about one update can be kept
-for each free cycle, some 31 in 1,000 cycles. The rest are lost. The filter
-run kept 89 of 1,033 updates over 2,799 cycles, 32 in 1,000 cycles.
+cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. At 364
+updates per 1,000 cycles, a word gathers 364 x 256 / 1,000 / 256 = 0.36
+updates between two of its reads. Kept updates are not limited to the free
+cycles. An update that lands in a cached entry uses no port cycle, about
+8/256 of the updates or 11.4 per 1,000 cycles, and each write-back lets the
+word placed next take up to 2 slot updates. The bound is therefore about
+11.4 + 2 x 31 = 73 kept updates per 1,000 cycles. The filter run kept 83 of
+1,021 updates over 2,799 cycles, 30 in 1,000 cycles, and the rest are lost.
 
 Training loss
 -------------
 
 Decisions come first, and training takes only the port cycles that decisions
-leave. An update is lost only when its word is neither cached nor arriving
-and both slots hold updates. Every lost update is counted (counter 16).
+leave. An update is lost only when its word is neither cached nor placed in
+that cycle and both slots hold updates. Every lost update is counted
+(counter 16).
 
 * With trigger PCs on at most 8 words, no update is lost once each word has
-  been placed. A word is placed at its first read unless every entry is
-  dirty, which lasts until the first free cycle after a change of words.
+  been placed.
 * With a candidate in every cycle and trigger PCs on more words than the
-  cache holds, at most the free cycles of the port, one for each dirty word
-  hit, carry training, and the rest is lost. The spread order of the filter
-  run is the worst case, at about 31 kept updates per 1,000 cycles.
+  cache holds, training is kept by updates that land in cached entries, by
+  slot updates joined to words that are placed, and by the free cycles. The
+  rest is lost. The spread order of the filter run is the worst case
+  measured, at 30 kept updates per 1,000 cycles.
+
+Write-backs stop while every candidate misses the cache, because every
+cycle then carries a decision read. If all 8 entries are dirty when the
+candidates move to new words, no word read is placed and no candidate hits,
+so nothing is written back and every update of an uncached word beyond the
+two slots is lost for as long as ``cand_valid`` stays high on missing words.
+This loss has no bound in the design. The first free cycle ends it: one
+entry is written back, the next word read is placed there, and each placed
+word that a candidate hits frees another cycle. In the filter run a change
+to eight words held in every cycle, after a gap of one or two cycles, lost
+41 updates in its first 2,000 cycles and none in the next 1,000
+(``filter_change_gap_lost_late``). The same change with no gap lost 49 and
+then none, because an entry was clean at the switch. A switch with all 8
+entries dirty and no gap is not reproduced by the testbench.
 
 A lost update leaves its counter at the older value, so the filter follows a
 PC's usefulness more slowly, but no decision waits for it. The loss of the
@@ -590,7 +622,7 @@ Training against a decision on one word. Let word W hold counter c at 2 with
 * W cached. The entry holds 3 and is dirty from cycle t + 1. A candidate on c
   transferred in cycle t finds the entry in cycle t + 1 and passes. Its
   lookup leaves the port free, so the entry is written back in that cycle if
-  it is the lowest dirty one. A candidate transferred in cycle t - 1 took
+  it is the first dirty entry from the rotation pointer on. A candidate transferred in cycle t - 1 took
   its counter in cycle t, before the update, and is filtered.
 * W not cached, read in cycle t for a candidate X on c. The update waits in
   a slot. The word arrives in cycle t + 1, the slot is applied, X is decided
@@ -612,8 +644,8 @@ decision reads the macro and finds 2.
 A full cache. When all 8 entries are dirty, a word read is placed nowhere.
 Decisions on other words read the macro and apply their waiting updates, and
 their slots stay taken. Further updates of uncached words fill the two slots
-and are then lost. The first free cycle writes back the lowest dirty entry,
-which then takes the next word read. A cycle without a candidate, or one
+and are then lost. The first free cycle writes back the first dirty entry
+from the rotation pointer on, which then takes the next word read. A cycle without a candidate, or one
 whose candidate hits a dirty entry, is such a cycle.
 
 The probe path. A candidate that fails the threshold, with ``PF_ENABLE`` at 1
