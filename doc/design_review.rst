@@ -537,7 +537,7 @@ the RTL before it.
        bound, and what ends it. The case with no idle cycle is not fixed,
        because a write-back there would delay a decision, and it is listed
        as open (``filter_full_cache_held``).
-     - ``+test=filter``, whose change of words after a gap drops 216
+     - ``+test=filter``, whose change of words after a gap drops 219
        updates in its last 1,000 cycles before the fix and none after. The
        switch with all 8 entries dirty and no gap is not reproduced.
    * - F3
@@ -548,7 +548,7 @@ the RTL before it.
        cycles.
      - medium
      - The specification derives the bound from landings plus two updates
-       for each free cycle, and gives the measured 30 per 1,000 cycles with
+       for each free cycle, and gives the measured 34 per 1,000 cycles with
        its run.
      - ``+test=filter`` (``filter_training_lost_per_kcycle``)
    * - F4

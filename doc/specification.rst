@@ -444,8 +444,8 @@ that cycle is applied to the word read for the candidate.
 A candidate that fails is dropped and counted as filtered, unless it passes
 as a probe. A candidate that passes is counted as passed, and is then
 dropped as a duplicate, dropped for lack of room, or placed in the
-allocation queue. Counters 1 and 21 of "Tours-IPB
-Ports and Registers" therefore add up to the candidates accepted.
+allocation queue. Counters 1 and 21 of "Tours-IPB Ports and Registers"
+therefore add up to the candidates accepted.
 
 Word cache and update slots
 ---------------------------
@@ -528,7 +528,7 @@ Training needs one write for every dirty entry written back, and one read for
 every update whose word no decision brings in. The budget therefore rests on
 how often a decision finds its word in the cache. The table below gives the
 two bounding cases, measured by the workload and filter runs of testbench
-``dd6dfea`` on RTL ``75ea014``.
+``b24f0e2`` on RTL ``75ea014``.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +547,8 @@ two bounding cases, measured by the workload and filter runs of testbench
    * - all 256 words, a new word every cycle
      - at least 969
      - at most 31
-     - 364
-     - 938 of 1,021 (``filter``)
+     - 371
+     - 944 of 1,039 (``filter``)
 
 With at most 8 words, each word is placed at its first read unless every
 entry is dirty (see "Training loss" below). A placed word is replaced only by
@@ -562,14 +562,14 @@ lost.
 With the trigger PCs spread over all 256 words, each word returns once in
 256 candidates. A clean entry is replaced within 8 reads, long before its
 word returns, so only dirty entries are ever hit, each at most once in 256
-cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. At 364
-updates per 1,000 cycles, a word gathers 364 x 256 / 1,000 / 256 = 0.36
+cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. At 371
+updates per 1,000 cycles, a word gathers 371 x 256 / 1,000 / 256 = 0.37
 updates between two of its reads. Kept updates are not limited to the free
 cycles. An update that lands in a cached entry uses no port cycle, about
-8/256 of the updates or 11.4 per 1,000 cycles, and each write-back lets the
+8/256 of the updates or 11.6 per 1,000 cycles, and each write-back lets the
 word placed next take up to 2 slot updates. The bound is therefore about
-11.4 + 2 x 31 = 73 kept updates per 1,000 cycles. The filter run kept 83 of
-1,021 updates over 2,799 cycles, 30 in 1,000 cycles, and the rest are lost.
+11.6 + 2 x 31 = 74 kept updates per 1,000 cycles. The filter run kept 95 of
+1,039 updates over 2,799 cycles, 34 in 1,000 cycles, and the rest are lost.
 
 Training loss
 -------------
@@ -585,19 +585,19 @@ that cycle and both slots hold updates. Every lost update is counted
   cache holds, training is kept by updates that land in cached entries, by
   slot updates joined to words that are placed, and by the free cycles. The
   rest is lost. The spread order of the filter run is the worst case
-  measured, at 30 kept updates per 1,000 cycles.
+  measured, at 34 kept updates per 1,000 cycles.
 
 Write-backs stop while every candidate misses the cache, because every
 cycle then carries a decision read. If all 8 entries are dirty when the
 candidates move to new words, no word read is placed and no candidate hits,
 so nothing is written back and every update of an uncached word beyond the
 two slots is lost for as long as ``cand_valid`` stays high on missing words.
-This loss has no bound in the design. The first free cycle ends it: one
+This loss has no bound in the design. The first free cycle ends it. One
 entry is written back, the next word read is placed there, and each placed
 word that a candidate hits frees another cycle. In the filter run a change
 to eight words held in every cycle, after a gap of one or two cycles, lost
-41 updates in its first 2,000 cycles and none in the next 1,000
-(``filter_change_gap_lost_late``). The same change with no gap lost 49 and
+42 updates in its first 2,000 cycles and none in the next 1,000
+(``filter_change_gap_lost_late``). The same change with no gap lost 17 and
 then none, because an entry was clean at the switch. A switch with all 8
 entries dirty and no gap is not reproduced by the testbench.
 
@@ -622,8 +622,9 @@ Training against a decision on one word. Let word W hold counter c at 2 with
 * W cached. The entry holds 3 and is dirty from cycle t + 1. A candidate on c
   transferred in cycle t finds the entry in cycle t + 1 and passes. Its
   lookup leaves the port free, so the entry is written back in that cycle if
-  it is the first dirty entry from the rotation pointer on. A candidate transferred in cycle t - 1 took
-  its counter in cycle t, before the update, and is filtered.
+  it is the first dirty entry from the rotation pointer on. A candidate
+  transferred in cycle t - 1 took its counter in cycle t, before the update,
+  and is filtered.
 * W not cached, read in cycle t for a candidate X on c. The update waits in
   a slot. The word arrives in cycle t + 1, the slot is applied, X is decided
   with 3 and passes, and W is placed dirty with 3 if an entry is free.
@@ -632,6 +633,12 @@ Training against a decision on one word. Let word W hold counter c at 2 with
   arriving word, and one whose cycle 1 is t, took 2.
 * W arriving in cycle t with no free entry. The update waits in a slot, and
   the next read of W applies it.
+
+An up and a down on one counter. Let c be at 3 with W not cached and both
+slots empty, and let a first hit and a victim choice make an up and a down
+of c in cycle t. The two cancel, so the next candidate on c is decided with
+3 and passes ``THRESHOLD`` 3, and nothing is dropped. Had the down come a
+cycle later, c would be 2.
 
 Reset and the initialization sweep. A clk_l2 reset clears the valid bits of
 the entries, the slots and the read register, and sets the rotation pointer
@@ -645,8 +652,9 @@ A full cache. When all 8 entries are dirty, a word read is placed nowhere.
 Decisions on other words read the macro and apply their waiting updates, and
 their slots stay taken. Further updates of uncached words fill the two slots
 and are then lost. The first free cycle writes back the first dirty entry
-from the rotation pointer on, which then takes the next word read. A cycle without a candidate, or one
-whose candidate hits a dirty entry, is such a cycle.
+from the rotation pointer on, which then takes the next word read. A cycle
+without a candidate, or one whose candidate hits a dirty entry, is such a
+cycle.
 
 The probe path. A candidate that fails the threshold, with ``PF_ENABLE`` at 1
 and ``PROBE`` not 0, advances the probe count, and the 2^m-th of them passes
