@@ -53,7 +53,7 @@ section gives the rules, the port budget and the bound on training loss.
 The testbench checks the cache at every counter of every entry, through
 both ends of the range, on the path that steps a cached word and on the one
 that places a word read in the same cycle as its update (``7119e54``). The
-mutant check had first shown five survivors there (section 5).
+mutant check had first shown five survivors there (section 6).
 
 Result
 ======
@@ -188,12 +188,159 @@ four slots 34 more, a loss still of 87% and 88%, and sixteen words cost
 larger variants fail the filter run's check that a third update is dropped,
 which assumes the chosen sizes.
 
+Review of the change
+====================
+
+The review of the change found five faults, F1 to F5 in "Tours-IPB Design
+Review". Two of them changed the RTL, and the filter run gained a directed
+case for each.
+
+An up and a down update of one counter in the same cycle reached the filter
+as two updates. With the word cached they met in one entry and cancelled,
+but with the word uncached they took the two slots and were applied in
+turn, so a counter at 3 came out at 2, and with one slot free the down was
+dropped and counted. Commit ``988c5f0`` cancels the pair before either
+reaches an entry or a slot (F1). The filter run now offers the first hit of
+one line and the eviction of another, both of one counter, at five offsets,
+once from 3 and once from 0, and decides the counter against 3 and against
+1. Only a cancel passes the first and fails the second, and one offset must
+show it.
+
+A write-back took the lowest dirty entry. After a change of words, entry 0
+was written back in every free cycle while the new words refilled it, and
+the other entries stayed dirty (F2). Commit ``75ea014`` starts the
+write-back at the rotation pointer, from which new words are placed. The
+filter run now moves from spread words to eight words held in every cycle,
+once after a gap of one or two cycles and once with no gap, and requires no
+dropped update in the last 1,000 of 3,000 cycles. The reference model
+cancels an up and a down at one time in its counter bounds (``dfc1b46``).
+F3 to F5 changed the documents only.
+
+A write-back taken from a wrong entry survived the first mutant check of
+the fixes, because a dirty entry that is never written back still serves
+its word. The filter run now trains the first word placed after reset, while
+entries 1 to 7 are still empty, and then decides every counter of word 0,
+which such a write-back overwrites with an empty entry (``b24f0e2``).
+
+The table below compares the RTL before the review (``4b831e9``) with the
+fixed RTL (``75ea014``), both with testbench ``b24f0e2``. Each RTL was
+synthesized and placed by ``make synth`` and ``make place NUM_CORES=3`` on
+the same floorplan, the older one from a copy of ``4b831e9``. The slacks of
+named paths were reported on the placed design with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - ``4b831e9``
+     - ``75ea014``
+     - Limit
+   * - Filter decisions per 1,000 cycles, filter run
+     - 1000
+     - 1000
+     - at least 1000
+   * - Training updates lost, spread phase of the filter run
+     - 934 of 1,030
+     - 944 of 1,039
+     -
+   * - Training updates lost, workload run
+     - 0 of 1,218
+     - 0 of 1,218
+     - 0 (project target)
+   * - Updates dropped in the change of words after a gap, last 1,000 of
+       3,000 cycles
+     - 219 (695 in all)
+     - 0 (42 in all)
+     - 0
+   * - Updates dropped in the change of words with no gap, last 1,000 of
+       3,000 cycles
+     - 0 (30 in all)
+     - 0 (17 in all)
+     - 0
+   * - Cancel sweep, offsets -5 to -1, decisions from 3 and from 0
+     - ``PP PP FF FF FF``
+     - ``PP PP PF FF FF``
+     - one ``PF``
+   * - Cells after synthesis
+     - 44,264
+     - 44,915
+     -
+   * - Registers after synthesis
+     - 14,805
+     - 14,805
+     -
+   * - Standard-cell area after synthesis (um2)
+     - 14,298.9
+     - 14,354.2
+     -
+   * - Synthesis estimate of the clock margin
+     - 0 ps
+     - +4 ps
+     -
+   * - Placed worst setup slack, ``func``, slow corner
+     - +43.7 ps
+     - +53.7 ps
+     - 0
+   * - Worst register-to-register slack after placement
+     - +52.0 ps
+     - +60.2 ps
+     - 0
+   * - Worst path into a filter cache entry after placement
+     - +117.0 ps
+     - +62.8 ps
+     - 0
+   * - Decision path, filter macro to ``u_cand.present``, after placement
+     - +54.9 ps
+     - +98.5 ps
+     - 0
+   * - Placed design area (um2), utilization
+     - 16,247, 54%
+     - 16,337, 54%
+     -
+
+The fixes add 651 cells, mostly the compare of the two 12-bit indices and
+the rotated choice of the write-back. The compare sits in front of every
+entry's update, so the path into an entry lost 54 ps and now starts at the
+tag array's hit line and ends in an entry's counters. It keeps 62.8 ps, more
+than the 58.8 ps of OCV that sign-off adds, but only by 4 ps. The worst path
+of both placements runs from a port (``fill_id`` to the fill buffer's head
+select), and the decision path moved by placement alone. Skew after the
+clock tree was not measured.
+
+.. code-block:: text
+
+   Startpoint: u_core.u_tag.hit_line[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_l2)
+   Endpoint: u_core.u_filter.g_entry[2].data_q[20]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_l2)
+             62.84   slack (MET)
+
+Sign-off's lock, design, bench, coverage and mutant checks passed on
+``5fb724a`` (``--only lock,design,bench,coverage,mutants``, three cores),
+with nothing for the lock check to compare. The mutant check still shows one
+survivor in the new write-back choice, bit 2 of the rotated entry number
+stuck at 1 in ``write_pick``, which confines write-backs to entries 4 to 7.
+The word-0 case of ``b24f0e2`` catches the same fault when only the chosen
+entry is wrong, but not when the dirty test follows it, and no better test
+was finished. The change of words after a gap fails the older RTL only from
+the state that the earlier phases leave, and a trial with three spread
+lengths lost that failure and ran too long, so it was not kept. The bench
+runs at 16 and 32 entries and the design probes were not rerun.
+
+The change of words with no gap does not reproduce the review's case. A
+design probe in a scratch copy of the RTL, not kept, showed 2 to 6 dirty
+entries through the spread phase and never 8, so a clean entry takes a new
+word at the switch and the change ends. With all 8 entries dirty and no gap
+no word is placed and nothing is written back while the candidates keep
+missing. That loss has no bound in the design and is listed in
+``signoff/pending`` as ``filter_full_cache_held``.
+
 Open items
 ==========
 
-The filter run loses 91% of its training, 337 updates per 1,000 cycles.
-With a candidate in every cycle on a new word, only hits on dirty cached
-words free the port, at most 8 cycles in 256. The testbench's design probes
+The spread phase of the filter run loses 91% of its training, 337 updates
+per 1,000 cycles, on RTL ``75ea014`` and testbench ``b24f0e2``. With a
+candidate in every cycle on a new word, only hits on dirty cached words free
+the port, at most 8 cycles in 256. The testbench's design probes
 (``make sim-bench-probes``) counted the port's accesses in that phase.
 
 .. code-block:: text
@@ -201,7 +348,8 @@ words free the port, at most 8 cycles in 256. The testbench's design probes
    probe: 2762 filter reads and 36 writes in 2799 cycles
 
 This is listed in ``signoff/pending`` as ``filter_training_loss``. The
-workload run loses none.
+workload run loses none. The unbounded loss of a change of words with every
+entry dirty is listed as ``filter_full_cache_held``.
 
 The first mutant check of the change caught 24 of 30 mutants, against 26
 needed. Five survivors each broke one counter of one cache entry: counters
@@ -227,5 +375,5 @@ The filter run no longer assumes 24 outstanding entries. It passed with 16
 and 32 as well, set by hand in the RTL's default and the testbench's
 constant in a copy.
 
-The change is a design change, and its review has not yet taken place.
-Equivalence, routing and the whole sign-off were not run on it.
+The review of the change is answered in section 5. Equivalence, routing
+and the whole sign-off were not run on the change or on its fixes.
