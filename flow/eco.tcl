@@ -98,9 +98,15 @@ set_dont_use [get_lib_cells */HB*]
 
 # Hold cells drive their loads at the slow corner too, and sign-off found 3 of
 # them just over the 320 ps slew limit on the same layout, so the round
-# repairs slew again after them, with a margin for the extraction's spread
+# repairs slew again after them, with a margin for the extraction's spread.
+# That repair resizes cells on hold paths too (64 on the layout of dc1b522,
+# which then missed hold by 4 ps into a data macro), so hold is repaired once
+# more after it.
 set ::env(SLEW_MARGIN) 10
 repair_design_helper
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
 
 # Only new and resized cells move: the others are locked while the rows are
 # legalized.
