@@ -16,7 +16,7 @@ produced unused prefetches.
 
 The block is implemented flat, as one level with top module ``tours_ipb``, on
 ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds nine SRAM
-macros and about 50,600 cells after placement, which the clock tree and hold
+macros and about 51,200 cells after placement, which the clock tree and hold
 repair take to about 56,300 (section 11.1). The ports, registers, counters and
 every rule that is visible at them are given in the document "Tours-IPB Ports
 and Registers".
@@ -1080,10 +1080,10 @@ floorplan check fails on any other die, on rows that do not fill the core and
 on a die over the limit. The utilization of a later netlist in this core is
 printed by the check and is not held.
 
-The block with ``OPT_ENTRIES`` at 24 places at 51,374 cells and routes at
-54,391, with taps, fill and decap left out and the macros counted (RTL of
-``3af7372``, run record "Cells Added After Placement"). The table below gives
-both counts by class.
+The block with ``OPT_ENTRIES`` at 24 places at 51,223 cells and routes at
+56,335, with taps, fill and decap left out and the macros counted (layout of
+commit ``0c8dca2``, counted by ``checks/cell_classes.py``). The table below
+gives both counts by class.
 
 .. list-table::
    :header-rows: 1
@@ -1093,48 +1093,52 @@ both counts by class.
      - Placed
      - Routed
    * - Flops
-     - 14,817
-     - 14,817
+     - 14,805
+     - 14,805
    * - Clock gates
-     - 219
-     - 219
+     - 223
+     - 223
    * - Other logic
-     - 23,386
-     - 23,480
+     - 23,715
+     - 23,792
    * - Inverters at flop outputs
-     - 3,233
-     - 3,226
+     - 3,473
+     - 3,468
    * - Inverters into flop D
-     - 391
-     - 392
+     - 339
+     - 354
    * - Port buffers
-     - 1,916
-     - 1,916
+     - 1,895
+     - 1,889
    * - Repair buffers and inverters, scan enable tree
-     - 5,379
-     - 5,114
+     - 4,771
+     - 4,724
    * - Clock tree buffers
      -
-     - 843
+     - 927
    * - Hold buffers
      -
-     - 2,368
+     - 4,177
    * - Other inverters, buffers and ties
-     - 2,024
-     - 2,007
+     - 1,993
+     - 1,967
    * - Macros
      - 9
      - 9
    * - Total
-     - 51,374
-     - 54,391
+     - 51,223
+     - 56,335
 
-The placed block is 2.7% over 50,000 cells. Each outstanding entry adds about
-320 placed cells (run record "Cell Classes and OPT_ENTRIES"). Hold and port
-buffers come to 4,284 cells against the 5,000 planned, and the clock tree adds
-843, which puts the routed block 8.8% over 50,000. Each fill data bit needs
-one hold cell, because its minimum input delay of 0 counts from the early
-arrival of the reference register while the fill register is captured late.
+The placed block is 2.4% over 50,000 cells, and the planned size is
+corrected to it. Each outstanding entry adds about 320 placed cells (run
+record "Cell Classes and OPT_ENTRIES"), so 24 entries come nearest 50,000.
+Hold and port buffers come to 6,066 cells against the 5,000 planned, and the
+clock tree adds 927, which puts the routed block 12.7% over 50,000. Each fill
+data bit needs one hold cell, because its minimum input delay of 0 counts
+from the early arrival of the reference register while the fill register is
+captured late. A hold margin of 4 ps after the clock tree saved about 2,000
+hold cells but left sign-off hold misses into the data macros, so the margin
+is 10 ps (run record "Cells Added After Placement").
 
 Macro placement
 ---------------

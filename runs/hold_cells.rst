@@ -320,3 +320,50 @@ The following was not run or is open:
 - Each fill data bit still needs one hold cell, and the tags are clocked up to
   52.7 ps after the registers' mean on placement estimates. Both are explained
   above and left as they are.
+
+Margin Restored
+===============
+
+The 4 ps margin did not hold once the filter word cache and the fourth
+cascade slot were laid out. On the layouts of ``98487ac`` and ``3af7372`` the
+ECO round met 328 to 1,837 hold misses on the flow's extraction, and sign-off
+still found misses of 1.2 to 7.9 ps at the fast corner, every one from a fill
+entry register into the write data of a data macro, which asks 50 ps of hold.
+The lines below are from the layout of ``dc1b522``.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003987 ns (at least 0), u_core.u_fill.g_entry[0].data_q[313]$_DFF_P_/QN to u_core.u_data.g_pair[0].g_half[1].u_ram.u_ram/wd_in[57]; 3 of 31282 endpoints miss
+   0.0500    0.2309   library hold time
+
+Three changes followed, each from those reports. The margin after the clock
+tree is 10 ps again. The ECO round keeps 10 ps more hold at the 13 macro
+clock pins, because sign-off read those paths up to 10 ps worse than the
+flow's single-corner extraction. It also repairs slew after its hold cells,
+since three hold cells were just over the 320 ps limit, and then repairs hold
+once more, because that slew repair resized 64 cells on hold paths. On the
+layout of ``0c8dca2`` the round met 410 misses, inserted 310 hold cells, found
+9 misses again after the slew repair, and ended at +3.8 ps on its own
+extraction with the macro margin included. The table below gives the routed
+count by class (``checks/cell_classes.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Class
+     - ``ca72a11`` (4 ps)
+     - ``0c8dca2`` (10 ps)
+   * - Hold cells
+     - 2,368
+     - 4,177
+   * - Clock tree buffers
+     - 843
+     - 927
+   * - Routed cells
+     - 54,391
+     - 56,335
+
+The two layouts differ in RTL as well (filter word cache, fourth cascade
+slot), so only the hold cells compare directly. Sign-off's result on the
+layout of ``0c8dca2`` is in run record "Release 1.0".
