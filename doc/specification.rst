@@ -50,15 +50,22 @@ changes since then and the reason for each.
      - a fourth cascade slot, for the inclusion run, in which promotions and
        victims left the cascade port idle in one cycle of about 18 (section
        7.2)
-   * - ``bde17eb``
-     - a line invalidation's tag read checks tag parity, and drops and counts
-       every bad valid way of its set, because a bad tag of the invalidated
-       line was left valid and uncounted (parity run)
+   * - ``97d1cdd``
+     - a victim that fails parity at the head of the cascade buffer frees its
+       slot in its arrival cycle, for case K1 of "Tours-IPB Design Review"
    * - ``6c6d665``
      - the filter decides every candidate, one per cycle, ahead of the
        allocation queue, with a write-back cache of filter words (section 6),
        because the filter run decided 491 candidates per 1,000 cycles against
        the goal of 1,000
+   * - ``bde17eb``
+     - a line invalidation's tag read checks tag parity, and drops and counts
+       every bad valid way of its set, because a bad tag of the invalidated
+       line was left valid and uncounted (parity run)
+   * - ``988c5f0``, ``75ea014``
+     - an up and a down update of one counter in one cycle cancel, and the
+       filter's write-back starts at the rotation pointer, for cases F1 and
+       F2 of "Tours-IPB Design Review"
 
 
 Design Overview
