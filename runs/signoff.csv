@@ -1,33 +1,40 @@
 name,figure,value
 tours_ipb,bench_aged_lookup_promote_cycles,6
 tours_ipb,bench_candidates_per_kcycle,1000
-tours_ipb,bench_filter_decisions_per_kcycle,491
+tours_ipb,bench_filter_change_gap_lost_late,0
+tours_ipb,bench_filter_change_held_lost_late,0
+tours_ipb,bench_filter_decisions_per_kcycle,1000
+tours_ipb,bench_filter_prefetch_lines_per_kcycle,381
+tours_ipb,bench_filter_training_lost_per_kcycle,337
+tours_ipb,bench_filter_training_updates_per_kcycle,371
 tours_ipb,bench_idle_end_ns,4325
 tours_ipb,bench_idle_start_ns,797
-tours_ipb,bench_invalidate_cycles,9
+tours_ipb,bench_invalidate_cycles,10
 tours_ipb,bench_lookup_hit_cycles,3
 tours_ipb,bench_lookup_promote_cycles,6
 tours_ipb,bench_outstanding_peak,24
 tours_ipb,bench_prefetch_lines_per_kcycle,376
 tours_ipb,bench_promote_fill_per_kcycle,2000
-tours_ipb,bench_spread_prefetch_lines_per_kcycle,372
-tours_ipb,bench_spread_training_dropped,325
+tours_ipb,bench_sustained_promotions_and_victims_per_kcycle,997
 tours_ipb,bench_sustained_promotions_per_kcycle,1000
-tours_ipb,bench_sustained_promotions_with_victims_per_kcycle,620
+tours_ipb,bench_sustained_promotions_with_victims_per_kcycle,952
 tours_ipb,bench_training_dropped,0
-tours_ipb,bench_workload_end_ns,4382
-tours_ipb,bench_workload_start_ns,384
-tours_ipb,cell_area_um2,9531.08
+tours_ipb,bench_workload_decisions_per_kcycle,1000
+tours_ipb,bench_workload_end_ns,5007
+tours_ipb,bench_workload_start_ns,1010
+tours_ipb,bench_workload_training_lost_per_kcycle,0
+tours_ipb,bench_workload_training_updates_per_kcycle,358
+tours_ipb,cell_area_um2,9738.54
 tours_ipb,core_area_um2,30254.5
 tours_ipb,die_area_um2,32123.1
 tours_ipb,excepted_endpoints,214
 tours_ipb,exceptions,14
-tours_ipb,hold_slack_ns,0.001938
+tours_ipb,hold_slack_ns,0.003058
 tours_ipb,max_delays_ns,1
 tours_ipb,period_ns,1.17647
-tours_ipb,power_mw,20.6753
+tours_ipb,power_mw,20.4271
 tours_ipb,prefetch_efficiency,0.94
-tours_ipb,setup_slack_ns,0.041094
-tours_ipb,synth_cells,45481
-tours_ipb,timed_endpoints,62726
-tours_ipb,wire_length_um,610784
+tours_ipb,setup_slack_ns,0.038202
+tours_ipb,synth_cells,44825
+tours_ipb,timed_endpoints,64984
+tours_ipb,wire_length_um,599420
