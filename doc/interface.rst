@@ -631,9 +631,9 @@ The tag array keeps a parity bit over each 35-bit tag and an even parity bit
 over each doubleword of the line. Tag parity is written at allocation and data
 parity at the fill.
 
-Tag parity is checked on every lookup and allocation read of a set. A valid way
-with bad tag parity never hits. It is invalidated at the read that finds it,
-without a cascade or training, and is counted once.
+Tag parity is checked on every lookup, allocation and line invalidation read
+of a set. A valid way with bad tag parity never hits. It is invalidated at the
+read that finds it, without a cascade or training, and is counted once.
 
 Data parity is checked on every promotion read and victim read. A promotion
 read with a parity error is transferred with ``prom_err`` = 1, its
@@ -700,12 +700,17 @@ Let cycle t be the cycle of the transfer. The results are these.
    down still counts. A cascade in cycle t is older than the invalidation.
 5. Candidates for the line go on as usual. A prefetch request made after
    cycle t fetches the line again.
+6. Every valid way of the set whose tag fails parity becomes invalid and is
+   counted as a tag parity error (counter 18), whatever line it held. A tag
+   with one flipped bit never matches the line, so this read is the only one
+   that removes such a way before another lookup or allocation reads the set.
 
 So after cycle t no cascade of the old line is transferred at either
 priority, no promotion of it with ``prom_err`` = 0 is transferred unless its
 cascade left first, and every lookup of the line misses until the line is
 installed from a prefetch request transferred after cycle t. An invalidation
-of a line that the buffer does not hold changes nothing but the time it takes.
+of a line that the buffer does not hold changes nothing but the time it takes
+and the ways of result 6.
 Each invalidation is counted (counter 19).
 
 
@@ -817,7 +822,7 @@ must accept both and check that the counters agree with the one taken.
        first hit.
    * - Parity error on a victim
      - No cascade, the line is counted, and training down still counts.
-   * - Bad tag parity on a lookup or allocation read
+   * - Bad tag parity on a lookup, allocation or line invalidation read
      - The way is invalidated and counted once. It never hits and is never
        cascaded or trained.
    * - Stray fill (id out of range, or entry not waiting)
@@ -1118,7 +1123,8 @@ row once, from the end of the last clk_l2 reset.
      - a promotion read or victim read that fails its data parity check
    * - 18
      - tag parity errors
-     - a valid way found with bad tag parity and invalidated
+     - a valid way found with bad tag parity by a lookup, allocation or line
+       invalidation read, and invalidated
    * - 19
      - line invalidations
      - a transfer on ``fill_inv_``

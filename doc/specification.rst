@@ -347,19 +347,20 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
 9. A candidate that finds the allocation queue full, or every way of its set
    pending or pinned, is dropped and counted. Only candidates in the queue
    read the filter.
-10. Tag parity is checked on every lookup and allocation read, and data parity
-    on every promotion and victim read. A bad line is invalidated and counted,
-    and is never cascaded.
+10. Tag parity is checked on every lookup, allocation and line invalidation
+    read, and data parity on every promotion and victim read. A bad line is
+    invalidated and counted, and is never cascaded.
 11. ``INVALIDATE_ALL`` clears every line and marks every outstanding entry, so
     its fill is discarded.
 12. A line invalidation from the L2 stops new lookups, fills and allocations,
     and waits until the lookups, bank reads and fills in flight are done. It
     then looks its line up through the demand lookup's tag read and table
-    compare, clears a valid way and marks an outstanding entry. A promoted
-    line whose normal-priority copy has not left is marked with ``prom_err``
-    and loses its copy, and a victim of the line that has not left is
-    discarded. Only then is the invalidation's transfer completed, so the L2
-    never receives the old line after it has acknowledged a store.
+    compare, clears a valid way and marks an outstanding entry. The same read
+    clears every valid way of the set with bad tag parity, as a lookup does.
+    A promoted line whose normal-priority copy has not left is marked with
+    ``prom_err`` and loses its copy, and a victim of the line that has not
+    left is discarded. Only then is the invalidation's transfer completed, so
+    the L2 never receives the old line after it has acknowledged a store.
 
 
 Filter Scheme
