@@ -49,6 +49,54 @@ check-stack: $(PLATFORM_TECH)
 	! tclsh checks/check_stack_lef.tcl tests/cases/stack_m8.lef > /dev/null
 
 # ------------------------------------------------------------------------------
+# Model check of the line protocol, outside CI
+# ------------------------------------------------------------------------------
+# Each model must finish within five minutes with no error. A case in
+# tests/cases/model_*.patch drops one rule from a model, which must then
+# report an error. Runs are serial, since each verifier takes the threads.
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_THREADS ?= 2
+MODEL_LIMIT   ?= 300
+MODEL_DIR      = build/model
+MODELS         = ipb_messages ipb_tag_pipeline
+MODEL_CASES    = $(basename $(notdir $(wildcard tests/cases/model_*.patch)))
+
+.PHONY: model model-cases
+.NOTPARALLEL: model model-cases
+
+model: $(MODELS:%=model-run-%)
+
+model-cases: $(MODEL_CASES:%=model-case-%)
+	@test -n "$(MODEL_CASES)" || { echo "FAIL model-cases: no case found"; exit 1; }
+
+# run_model: name, source, expected result (pass or error)
+define run_model
+	@command -v $(RUMUR) > /dev/null || { echo "FAIL $(1): $(RUMUR) not found"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	@$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $(MODEL_DIR)/$(1).c $(2) > $(MODEL_DIR)/$(1).gen.log 2>&1 \
+	    || { cat $(MODEL_DIR)/$(1).gen.log; echo "FAIL $(1): rumur"; exit 1; }
+	@$(MODEL_CC) -O2 -mcx16 -std=c11 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread \
+	    || { echo "FAIL $(1): compile"; exit 1; }
+	@status=0; timeout $(MODEL_LIMIT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	    summary=$$(grep -E 'rules fired in' $(MODEL_DIR)/$(1).log | tr -s ' \t' ' '); \
+	    found=$$(grep -A2 'error trace for the error' $(MODEL_DIR)/$(1).log | tail -n 1 | tr -s ' \t' ' '); \
+	    if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$(1).log; then result=pass; \
+	    elif [ $$status -eq 1 ] && [ -n "$$found" ]; then result=error; \
+	    else result=broken; fi; \
+	    if [ $$result = $(3) ]; then echo "PASS $(1):$$found$$summary"; \
+	    else echo "FAIL $(1): exit $$status, expected $(3), got $$result:$$found$$summary (see $(MODEL_DIR)/$(1).log)"; exit 1; fi
+endef
+
+model-run-%: FORCE
+	$(call run_model,$*,model/murphi/$*.m,pass)
+
+model-case-%: FORCE
+	@mkdir -p $(MODEL_DIR)/cases
+	@patch --quiet -p1 --output=$(MODEL_DIR)/cases/$*.m < tests/cases/$*.patch
+	$(call run_model,$*,$(MODEL_DIR)/cases/$*.m,error)
+
+# ------------------------------------------------------------------------------
 # Synthesis, equivalence, layout
 # ------------------------------------------------------------------------------
 include tools/tools.mk
