@@ -84,8 +84,8 @@ define run_model
 	    if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$(1).log; then result=pass; \
 	    elif [ $$status -eq 1 ] && [ -n "$$found" ]; then result=error; \
 	    else result=broken; fi; \
-	    if [ $$result = $(3) ]; then echo "PASS $(1):$$found$$summary"; \
-	    else echo "FAIL $(1): exit $$status, expected $(3), got $$result:$$found$$summary (see $(MODEL_DIR)/$(1).log)"; exit 1; fi
+	    if [ $$result = $(3) ]; then echo "PASS $(1):$${found:+$$found,}$$summary"; \
+	    else echo "FAIL $(1): exit $$status, expected $(3), got $$result:$${found:+$$found,}$$summary (see $(MODEL_DIR)/$(1).log)"; exit 1; fi
 endef
 
 model-run-%: FORCE
@@ -93,7 +93,7 @@ model-run-%: FORCE
 
 model-case-%: FORCE
 	@mkdir -p $(MODEL_DIR)/cases
-	@patch --quiet -p1 --output=$(MODEL_DIR)/cases/$*.m < tests/cases/$*.patch
+	@patch --quiet -p1 --output=$$(realpath $(MODEL_DIR))/cases/$*.m < tests/cases/$*.patch
 	$(call run_model,$*,$(MODEL_DIR)/cases/$*.m,error)
 
 # ------------------------------------------------------------------------------
