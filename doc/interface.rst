@@ -463,7 +463,10 @@ follows, and the testbench must model them so.
    and whose fill it has not yet transferred. It treats a cascade of the line
    transferred in or before the cycle of that transfer as older than the
    store, so it removes the line from itself, and back-invalidates the L1I,
-   after that cycle. The buffer is not covered by the L2's inclusion of the
+   after that cycle. A prefetch request of the line that it takes after that
+   transfer is answered with the line as the store leaves it, so the L2
+   either holds such a request until the store is complete or reads the line
+   for it afterwards. The buffer is not covered by the L2's inclusion of the
    L1I, so nothing else tells it of a store. ``INVALIDATE_ALL`` stays for
    software.
 
@@ -639,7 +642,10 @@ Data parity is checked on every promotion read and victim read. A promotion
 read with a parity error is transferred with ``prom_err`` = 1, its
 normal-priority cascade is cancelled without spending a credit, and the line
 is invalidated. A victim with a parity error is not cascaded, and its counter
-still trains down. Each such line is counted once.
+still trains down. Each read that fails is counted once. A lookup that decides
+before the failed read of an earlier hit of the same line has invalidated it
+also hits, and its read fails too, so that line is promoted twice with
+``prom_err`` = 1 and counted twice.
 
 ``CMD.INJECT_DATA_PARITY`` inverts the parity bit of doubleword 0 of the next
 fill that is installed. ``CMD.INJECT_TAG_PARITY`` inverts the tag parity bit of

@@ -338,8 +338,10 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
    allocation for a set is in flight until its tag write has landed, so a
    lookup never matches two ways.
 7. A tag read in the cycle of a tag write to the same set and way takes the
-   written bits, and the per-line flops are sampled in the cycle of the read.
-   The victim choice excludes a way that a lookup in flight has matched, and a
+   written bits, and the per-line flops are sampled in the cycle in which the
+   read data returns, with those bits. A claim in the read cycle therefore
+   shows its way pending, never the new tag on the old line's valid bit. The
+   victim choice excludes a way that a lookup in flight has matched, and a
    lookup whose way was claimed between its read and its decision answers miss.
 8. A stray fill is accepted, discarded without any write and counted. A fill
    is stray unless its entry is waiting at the fill's transfer and is still
