@@ -707,9 +707,8 @@ Let cycle t be the cycle of the transfer. The results are these.
 5. Candidates for the line go on as usual. A prefetch request made after
    cycle t fetches the line again.
 6. Every valid way of the set whose tag fails parity becomes invalid and is
-   counted as a tag parity error (counter 18), whatever line it held. A tag
-   with one flipped bit never matches the line, so this read is the only one
-   that removes such a way before another lookup or allocation reads the set.
+   counted as a tag parity error (counter 18), whatever line it held, as at a
+   lookup's read.
 
 So after cycle t no cascade of the old line is transferred at either
 priority, no promotion of it with ``prom_err`` = 0 is transferred unless its

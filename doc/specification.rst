@@ -957,3 +957,232 @@ short scripts cover the checks in the table below.
      - as section 11
    * - shapes above M7
      - none
+   * - model check of the line protocol (section 16)
+     - no error in either model, each within five minutes, and an error for
+       every case that drops a rule
+
+
+Model Check of the Line Protocol
+================================
+
+The ordering of the block with the L1I and the inclusive L2 is checked in two
+Murphi models, written from sections 4 and 5 and from "Tours-IPB Ports and
+Registers". ``make model`` runs both with rumur outside CI, and ``make
+model-cases`` runs the cases of ``tests/cases`` that each drop one rule from
+a model and must end in an error. Both models check the properties of the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Property
+     - Check
+   * - ownership
+     - Every line in the L1I is in the L2. A promotion is installed only if a
+       normal-priority cascade of its line has reached the L2 since the L2
+       last removed the line.
+   * - data
+     - No cascade, and no promotion that the L1I installs, carries a line
+       older than a store that the L2 has completed. The tag pipeline model
+       also checks that each carries the data of its own line.
+   * - order
+     - A promoted line's normal-priority cascade reaches the L2 no later than
+       its promotion, and promotions follow their hits. A fill, an
+       acknowledgement or a promotion that its receiver does not expect is an
+       error.
+   * - deadlock
+     - From every state the block can finish all its work (message model).
+       With work in flight, no new work and every neighbour cooperating, the
+       block changes state in every cycle (pipeline model).
+
+Models
+------
+
+The two models hold the parts of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Model
+     - Contents
+     - Step
+   * - messages (``model/murphi/ipb_messages.m``)
+     - The block, the L1I and the L2 exchanging candidates, prefetch requests,
+       fills, line invalidations and their acknowledgements, invalidate-all,
+       lookups and their responses, promotions with their grants, and
+       cascades with their credits. The L2 completes stores, evicts lines
+       with a back-invalidation of the L1I, and returns credits.
+     - one transfer or one action of a neighbour
+   * - tag pipeline (``model/murphi/ipb_tag_pipeline.m``)
+     - The registers of the RTL from the port registers through the tag read,
+       hit decision, bank read and line register, the tag, valid, pending,
+       referenced and pinned state of each way, the outstanding table and
+       request port, the fill buffer with its registered write-port select,
+       the allocation queue head, the invalidation sequencer, and the
+       promotion, victim and cascade registers as far as they hold line state.
+     - one clk_l2 cycle with every input drawn again
+
+Both models hold one set and two line addresses, the smallest size at which
+requests collide. Two lines never evict each other from two ways, so each
+model also starts once with a single way in use, in which every claim of one
+line evicts the other. The remaining sizes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Messages
+     - Tag pipeline
+   * - ways in use
+     - 2, and 1
+     - 2 in one way-pair, and 1
+   * - outstanding entries
+     - 2
+     - 2
+   * - cascade credits
+     - 2
+     - not counted
+   * - hits in flight (promotion slots)
+     - 2
+     - 2
+   * - responses waiting
+     - 2
+     - taken at once
+   * - fill buffer entries
+     - none (a fill is one step)
+     - 2
+   * - allocation queue entries
+     - 1
+     - 1
+   * - victim slots
+     - 1
+     - 1
+   * - lines that the L2 invalidates
+     - both
+     - one
+
+``make model`` at commit ``26acbd9`` gave the figures of the table below on
+two threads. The message model spends about half of its time proving its
+liveness goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 18 20
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - messages
+     - 4,065,006
+     - 30,550,487
+     - 197
+     - no error
+   * - tag pipeline
+     - 823,752
+     - 8,192,714
+     - 173
+     - no error
+
+Left out
+--------
+
+Both models leave out the filter and training, the counters, APB, resets and
+scan. A candidate either passes the filter or is not offered. The tag pipeline
+model was cut down until it ran in under five minutes, and it leaves out the
+following, each of which the message model or a testbench run covers.
+
+* Credit counts and credit claims, the response queue and aging. In each
+  cycle the model draws whether a credit is in hand. The message model counts
+  credits and claims, and the inclusion and backpressure runs measure them.
+* Data and tag parity faults, and invalidate-all. The message model holds
+  the data parity faults and invalidate-all, and the parity run holds both
+  kinds of fault.
+* The allocation queue behind its head, and with it the update of a waiting
+  entry's tag record by another claim. The races run covers it.
+* The second way-pair, whose promotion reads appear as an input that holds a
+  victim read back.
+* The gap between an acknowledgement and the end of the L2's store, which the
+  message model explores. The pipeline model's L2 completes its store in the
+  cycle of the acknowledgement.
+* The same-cycle merge of a claim's tag write into a read. The read takes the
+  tags of its decision cycle, which is what the merge gives.
+* Candidates for a line that the block already holds, and lookups that the
+  L1I would not make. A candidate is offered only for a line that is neither
+  present nor outstanding when it is offered.
+* Livelocks. The pipeline model finds a cycle that changes nothing, but not a
+  loop of several states.
+
+Decisions
+---------
+
+The models needed the decisions below, which the documents now state.
+
+1. The line flops are sampled in the cycle in which the tag read returns, as
+   rule 7 of section 5 now says. Sampled in the cycle in which the read is
+   issued, as the earlier wording read, a lookup of a line claimed in that
+   cycle sees the new tag on the old line's valid bit and promotes the old
+   line's data under the new address, which is case A2 of "Tours-IPB Design
+   Review". The RTL already sampled them at the decision.
+2. The L2 answers a prefetch request that it takes after a line
+   invalidation's acknowledgement with the line as the store leaves it.
+   Otherwise the message model installs the old line from such a fill and
+   later cascades it. Assumption 7 of "Tours-IPB Ports and Registers" says so.
+3. The L1I discards a promotion whose line the L2 has back-invalidated since
+   its cascade (assumption 3 of "Tours-IPB Ports and Registers"). The models
+   mark, at each removal of a line from the L2, the promotions of the line
+   whose normal-priority cascades the L2 has already taken.
+4. The hold of a claim in the cycle in which a lookup of its set decides is
+   not needed for ownership, data or order, since the tag pipeline model
+   finds no error without it. It keeps a line that has just hit from being evicted as
+   unused and trained down (case R7 of "Tours-IPB Design Review"), which the
+   races run checks.
+5. The wait of a line invalidation for an empty fill buffer is implied by its
+   other conditions at the model's size, because a fill that is left when
+   they hold is handled in that cycle, before the tag read. The condition
+   stays in the RTL, and no larger size was checked without it.
+
+Findings and tests
+------------------
+
+Each counterexample became a directed case of the testbench, as the table
+below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 24 26
+
+   * - Counterexample
+     - Model
+     - Change
+     - Directed case
+   * - The L2 takes a prefetch request of a line between the acknowledgement
+       of its invalidation and the end of its store, and answers it with the
+       old line, which is installed and cascaded.
+     - messages
+     - assumption 7 of "Tours-IPB Ports and Registers"
+     - invalidate run, "claim around a line invalidation", in which a request
+       shown after the acknowledgement fetches the line again and hits, and
+       one claimed before it is discarded
+   * - Rule 7 read with the line flops sampled in the read cycle promotes the
+       old line's data under a claimed line's address
+       (``tests/cases/model_pipeline_flops_at_read.patch``).
+     - tag pipeline
+     - rule 7 of section 5
+     - races run, "claim against a lookup of its line"
+   * - A lookup that decides before the failed promotion read of an earlier
+       hit of its line has invalidated it also hits, and its read fails again,
+       so the line is counted twice.
+     - an earlier form of the tag pipeline, with data parity faults
+     - section 4.5 of "Tours-IPB Ports and Registers" counts each failed read
+     - parity run, "two hits of a line that fails parity"
+
+The cases ``model_messages_copy_kept.patch`` (an invalidation that does not
+cancel a promotion's copy that has not left) and
+``model_pipeline_fill_passes_victim.patch`` (a fill that does not wait for the
+victim read of its way) show that each model fails on a dropped rule. The run record "Model Check of the Line Protocol"
+gives the runs and the other rules that were dropped on trial.

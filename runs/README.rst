@@ -92,6 +92,8 @@ Record                             Subject
 ``grid_ir_floorplan.rst``          M6 and M7 strap share from the edge-fed grid
 ``first_full_pass.rst``            the first whole sign-off of the routed block
 ``line_invalidation.rst``          the block with the ``fill_inv_`` port, signed off
+``model_check.rst``                model check of the line protocol, and tag
+                                   parity at a line invalidation
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
