@@ -466,7 +466,10 @@ follows, and the testbench must model them so.
    and whose fill it has not yet transferred. It treats a cascade of the line
    transferred in or before the cycle of that transfer as older than the
    store, so it removes the line from itself, and back-invalidates the L1I,
-   after that cycle. The buffer is not covered by the L2's inclusion of the
+   after that cycle. A prefetch request of the line that it takes after that
+   transfer is answered with the line as the store leaves it, so the L2
+   either holds such a request until the store is complete or reads the line
+   for it afterwards. The buffer is not covered by the L2's inclusion of the
    L1I, so nothing else tells it of a store. ``INVALIDATE_ALL`` stays for
    software.
 
@@ -671,7 +674,10 @@ Data parity is checked on every promotion read and victim read. A promotion
 read with a parity error is transferred with ``prom_err`` = 1, its
 normal-priority cascade is cancelled without spending a credit, and the line
 is invalidated. A victim with a parity error is not cascaded, and its counter
-still trains down. Each such line is counted once.
+still trains down. Each read that fails is counted once. A lookup that decides
+before the failed read of an earlier hit of the same line has invalidated it
+also hits, and its read fails too, so that line is promoted twice with
+``prom_err`` = 1 and counted twice.
 
 ``CMD.INJECT_DATA_PARITY`` inverts the parity bit of doubleword 0 of the next
 fill that is installed. ``CMD.INJECT_TAG_PARITY`` inverts the tag parity bit of
@@ -732,12 +738,16 @@ Let cycle t be the cycle of the transfer. The results are these.
    down still counts. A cascade in cycle t is older than the invalidation.
 5. Candidates for the line go on as usual. A prefetch request made after
    cycle t fetches the line again.
+6. Every valid way of the set whose tag fails parity becomes invalid and is
+   counted as a tag parity error (counter 18), whatever line it held, as at a
+   lookup's read.
 
 So after cycle t no cascade of the old line is transferred at either
 priority, no promotion of it with ``prom_err`` = 0 is transferred unless its
 cascade left first, and every lookup of the line misses until the line is
 installed from a prefetch request transferred after cycle t. An invalidation
-of a line that the buffer does not hold changes nothing but the time it takes.
+of a line that the buffer does not hold changes nothing but the time it takes
+and the ways of result 6.
 Each invalidation is counted (counter 19).
 
 
@@ -1157,7 +1167,8 @@ reads 0.
      - a promotion read or victim read that fails its data parity check
    * - 18
      - tag parity errors
-     - a valid way found with bad tag parity and invalidated
+     - a valid way found with bad tag parity by a lookup, allocation or line
+       invalidation read, and invalidated
    * - 19
      - line invalidations
      - a transfer on ``fill_inv_``

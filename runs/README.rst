@@ -192,6 +192,8 @@ Record                             Subject
 ``cascade_parity_head.rst``        a victim that fails parity at the cascade head
 ``filter_decisions.rst``           every candidate decided, filter word cache
 ``invalidation_parity.rst``        tag parity on a line invalidation's read
+``model_check.rst``                model check of the line protocol, and tag
+                                   parity at a line invalidation
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded for the line
