@@ -40,10 +40,11 @@ The table below gives the stages of the run and their times.
      - 13:49
      - 55 min
    * - Own checks (``make checks``)
-     - @CHECKS_END@
-     - @CHECKS_DURATION@
+     - 13:58:05
+     - 9 min
 
-The routed DEF of the run equals, byte for byte, the one that the working
+The whole run took 75 minutes, from 12:42:46 to 13:58:05. The routed DEF of
+the run equals, byte for byte, the one that the working
 tree built from the same commit (MD5 ``c43e4db69d9c041c8ec244c95afd4774``).
 
 Verdict
@@ -92,7 +93,13 @@ The project's own checks gave the lines below.
 
 .. code-block:: text
 
-@CHECK_LINES@
+   PASS floorplan      0 misses (placed design), M7 straps 29.8% of the tracks (set 30%)
+   PASS final_layout   0 misses (final design), seven chains of 2,103 flops and one of 84
+   PASS gds_layers     0 shapes above M7 among 727926 in build/pnr/6_final.gds
+   PASS slvt_share     4.0% SLVT (2225 of 56326 standard cells, limit 35%)
+   PASS four_state     no unknown control output after power-up or after leaving shift
+   PASS scan_shift     64 bits through each of 8 chains, 14805 flops, longest chain 2103
+   PASS idle_power     idle 5.9% at SS (0.576 of 9.692 mW), 2.3% at TT (0.268 of 11.708 mW), limit 15%
 
 Release Bars
 ============
