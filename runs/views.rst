@@ -379,3 +379,307 @@ timing at the level above has no model. DRC and LVS were not run on the views
 GDS, and its macro cells are abstracts that a chip merge must replace with the
 memories' layouts. The abstract carries no antenna data. Sign-off does not read
 these views, so only this record ties them to the layout of ``b86095e``.
+
+Release Layout
+==============
+
+The comparison was repeated on the views of release 1.0, which ``make
+signoff`` built from a clean checkout of commit ``0c8dca2``. The LEF, Liberty
+and GDS were read against that build's final DEF and sign-off's own database,
+SPEF and constraints. The scripts stayed in the build folder and are not kept.
+
+Abstract
+--------
+
+The abstract is 219.510 by 146.340 um, the die area of the final DEF. The
+table below counts the signal pins on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Edge
+     - LEF pins
+     - DEF pins
+     - Layer
+   * - North
+     - 600
+     - 600
+     - M5
+   * - South
+     - 1,165
+     - 1,165
+     - M5
+   * - West
+     - 197
+     - 197
+     - M4
+   * - East
+     - 0
+     - 0
+     -
+
+All 1,962 signal pins have the same layer and rectangle in both files. The DEF
+holds 46 VDD and 47 VSS stripes on M7, 0.544 um wide over the whole height.
+The supply pins of the abstract are these straps together with a 0.032 um
+stub at the top and bottom edge of each, 138 VDD and 141 VSS rectangles, which
+are exactly the shapes of the DEF's VDD and VSS pins. The obstructions cover
+the whole die on M1 to M7 and on the six threshold-voltage implant layers.
+
+Liberty Against Sign-Off
+------------------------
+
+The Liberty model was placed in a wrapper netlist and timed in OpenSTA with
+sign-off's clocks, uncertainty, BUFx4 drivers and 4 fF loads at the corner.
+Each external delay was counted from the arrival of the reference register
+that sign-off uses for that port and corner, late for setup and early for
+hold. At SS these are 272.9 and 230.9 ps for clk_l2 and 92.4 and 77.5 ps for
+pclk, at FF 153.8 and 128.4 ps and 51.1 and 43.4 ps. The sign-off figures came
+from timing sign-off's database, SPEF and constraints in OpenROAD from or to
+each port. That timing matched the 16 slacks of four outputs that sign-off
+lists, setup and hold at SS and FF, within 0.1 ps (``prom_valid``, for one,
+at 381.1 ps of setup at SS and 90.4 ps of hold at FF).
+
+Note that the model carries the clock insertion delay in its clock tree path
+arcs, which a timer uses only when the clock is propagated. The clock ports
+must also be driven as the block's are, because sign-off's BUFx4 driver adds
+about 20 ps at ``clk_l2``. Without that driver the derated model read 21 to
+31 ps more setup at the outputs than sign-off. The derate was applied as ``set_timing_derate
+-early 0.95`` and ``-late 1.05`` on the wrapper after the model was read. It
+scales the model's clock-to-output arcs but not its setup and hold values.
+
+The table below gives the slack in ps, setup at SS and hold at FF, for the
+model as written and with the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 12 12 12 12
+
+   * - Port
+     - Edge, direction
+     - SS setup, sign-off
+     - SS setup, model
+     - SS setup, derated
+     - FF hold, sign-off
+     - FF hold, model
+     - FF hold, derated
+   * - ``dmd_valid``
+     - N, in
+     - 278.6
+     - 280.8
+     - 280.0
+     - 17.8
+     - 14.9
+     - 14.4
+   * - ``prom_grant``
+     - N, in
+     - 126.3
+     - 136.9
+     - 135.1
+     - 8.8
+     - 9.5
+     - 8.5
+   * - ``dmd_ready``
+     - N, out
+     - 251.5
+     - 279.0
+     - 247.2
+     - 92.2
+     - 106.4
+     - 94.2
+   * - ``prom_valid``
+     - N, out
+     - 381.1
+     - 404.7
+     - 379.2
+     - 90.4
+     - 103.7
+     - 91.7
+   * - ``fill_valid``
+     - S, in
+     - 165.6
+     - 163.6
+     - 162.6
+     - 46.5
+     - 39.0
+     - 38.4
+   * - ``fill_data[100]``
+     - S, in
+     - 473.3
+     - 476.0
+     - 475.2
+     - 22.4
+     - 19.4
+     - 18.9
+   * - ``casc_credit``
+     - S, in
+     - 494.5
+     - 497.3
+     - 496.4
+     - 24.2
+     - 21.3
+     - 20.8
+   * - ``fill_ready``
+     - S, out
+     - 324.5
+     - 350.1
+     - 320.4
+     - 105.2
+     - 120.2
+     - 107.4
+   * - ``casc_data[200]``
+     - S, out
+     - 485.2
+     - 505.2
+     - 483.3
+     - 65.7
+     - 77.7
+     - 67.0
+   * - ``cand_valid``
+     - W, in
+     - 161.2
+     - 163.8
+     - 162.8
+     - 20.1
+     - 17.5
+     - 16.9
+   * - ``cand_pc[20]``
+     - W, in
+     - 308.0
+     - 310.6
+     - 309.6
+     - 26.6
+     - 24.0
+     - 23.4
+   * - ``cand_ready``
+     - W, out
+     - 273.7
+     - 293.9
+     - 269.8
+     - 51.0
+     - 63.1
+     - 53.1
+   * - ``apb_psel``
+     - W, in
+     - 5337.8
+     - 5339.1
+     - 5338.4
+     - 49.5
+     - 38.7
+     - 38.3
+   * - ``apb_pready``
+     - W, out
+     - 5751.7
+     - 5763.9
+     - 5749.3
+     - 76.3
+     - 84.5
+     - 77.7
+   * - ``apb_prdata[5]``
+     - W, out
+     - 5762.2
+     - 5774.1
+     - 5759.9
+     - 71.1
+     - 78.9
+     - 72.4
+
+Over these 15 ports the derated model read setup at SS between 4.3 ps worse
+and 8.8 ps better than sign-off, and hold at FF between 11.2 ps worse and
+2.2 ps better. The largest optimistic figures are the setup of ``prom_grant``
+(8.8 ps) and the hold of the outputs (1.3 to 2.2 ps), so the level above can
+see that much more margin at these ports than sign-off does. The other two
+checks were also read. Setup at FF and hold at SS came within 4.0 ps of
+sign-off, except the hold of ``apb_psel`` at SS, which the model read 20.6 ps
+worse. The cause of the ``prom_grant`` and ``apb_psel`` differences was not
+traced.
+
+GDS
+---
+
+The views GDS has one top cell, ``tours_ipb``, whose extent is the die, and
+293 cells, none of them empty. The three macro cells hold their outline and
+their LEF pins (556, 1,930 and 523 shapes). The table below counts the shapes
+of the flattened layout on each layer of the stack and above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Layer
+     - GDS layer
+     - Shapes
+     - In the stack
+   * - V0
+     - 18/0
+     - 4,459,202
+     - yes
+   * - M1
+     - 19/0
+     - 1,210,220
+     - yes
+   * - V1
+     - 21/0
+     - 2,776,286
+     - yes
+   * - M2
+     - 20/0
+     - 848,770
+     - yes
+   * - V2
+     - 25/0
+     - 357,302
+     - yes
+   * - M3
+     - 30/0
+     - 637,012
+     - yes
+   * - V3
+     - 35/0
+     - 171,866
+     - yes
+   * - M4
+     - 40/0
+     - 288,395
+     - yes
+   * - V4
+     - 45/0
+     - 108,475
+     - yes
+   * - M5
+     - 50/0
+     - 146,558
+     - yes
+   * - V5
+     - 55/0
+     - 77,511
+     - yes
+   * - M6
+     - 60/0
+     - 52,668
+     - yes
+   * - V6
+     - 65/0
+     - 83,593
+     - yes
+   * - M7
+     - 70/0
+     - 17,855
+     - yes
+   * - V7, M8, V8, M9
+     - 75/0, 80/0, 85/0, 90/0
+     - 0
+     - no
+
+The release build's layer check ran on the routed GDS, not on the views GDS,
+and printed ``PASS gds_layers: 0 shapes above M7 among 727926 in
+build/pnr/6_final.gds``.
+
+Not Compared
+------------
+
+The netlist, the SPEF files, the SDC of both modes, the typical Liberty and
+the timing at TT were not compared on the release views. Only 15 ports were
+timed, and only through the worst path from or to each. The pin and label
+datatypes and the device layers below M1 were not compared, and DRC and LVS
+were not run on the views GDS.
