@@ -104,7 +104,19 @@ The project's own checks gave the lines below.
 Release Bars
 ============
 
-@RELEASE_BARS@
+``signoff run signoff/tours_ipb.toml --release`` ran on the same layout, in
+the working tree of commit ``a61370d`` at ``-j 4``, after the release run had
+written ``runs/signoff.csv``. It took 89 minutes and ended as below, with the
+release bars applied and the record check comparing 41 figures with that
+file.
+
+.. code-block:: text
+
+   PASS  record       41 of 41 items passed, 0 s
+   SIGNOFF PASS tours_ipb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rows of ``signoff/pending`` are the project's own items and fail no
+sign-off check, so the release bars pass with them open.
 
 Against the README
 ==================
