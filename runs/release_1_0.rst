@@ -104,11 +104,11 @@ The project's own checks gave the lines below.
 Release Bars
 ============
 
-``signoff run signoff/tours_ipb.toml --release`` ran on the same layout, in
-the working tree of commit ``a61370d`` at ``-j 4``, after the release run had
-written ``runs/signoff.csv``. It took 89 minutes and ended as below, with the
-release bars applied and the record check comparing 41 figures with that
-file.
+``signoff run signoff/tours_ipb.toml --release`` ran on the same layout, built
+in the working tree at commit ``0c8dca2``, at ``-j 4``. It started at 12:50
+and took 94 minutes, while the records were written, and its record check
+read the ``runs/signoff.csv`` that the release run had written. It ended as
+below, with the release bars applied and 41 figures within 2% of that file.
 
 .. code-block:: text
 
