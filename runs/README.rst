@@ -179,6 +179,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0 edges
      - 0
      - 9,739, 56,326
+   * - mutant tests
+     - ``0c8dca2``, testbench ``7c66143``
+     - RTL simulation, sign-off function checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -204,6 +213,7 @@ Record                             Subject
 ``release_1_0.rst``                clean-checkout sign-off of release 1.0
 ``model_check.rst``                model check of the line protocol, and tag
                                    parity at a line invalidation
+``mutant_tests.rst``               review cases K2 and K3, the mutant survivors
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run
