@@ -455,8 +455,9 @@ that fails on the RTL before it.
      - low
      - The documents state that a low-priority line ages from its arrival
        in the cascade buffer, as the RTL does.
-     - none. The RTL is unchanged, and no run holds two victims with one
-       credit in hand.
+     - ``+test=backpressure``, which holds two victims on one credit and
+       fails on a copy of the RTL that ages a line from reaching the head
+       (``dmd_ready`` high 8 cycles while the second victim waits)
    * - K3
      - The duplicate check ignores the cascade buffer, so line X can be
        installed and hit again while its earlier victim waits, and the
@@ -466,8 +467,10 @@ that fails on the RTL before it.
      - Both checks are stated for one installation of a line. The
        interface allows the order, and the L2 keeps the line that it holds
        and returns the credit.
-     - reference model in every run, which matches a low-priority cascade
-       to the evicted installation. No run sets the case up.
+     - ``+test=backpressure``, which hits a line filled again while its
+       victim waits and fails on copies of the RTL that drop that victim or
+       let it take the last credit. The reference model in every run matches
+       a low-priority cascade to the evicted installation.
    * - K4
      - With ``prom_grant`` low, rule 1 predicted a copy for each of 7 hits,
        where the block sends 2, so a model built on it expects ``prom_err``
