@@ -110,7 +110,9 @@ Not Checked
 
 The trial synthesis used the project's script on copies outside the
 checkout, and the change was not taken through layout or timing sign-off.
-The surviving mutants were not given better tests here. Case K2 of the review, in which a victim
-ages behind another with one credit in hand, and case K3, in which a stale
-victim follows the copy of a later installation of its line, have no
-directed test.
+The surviving mutants were not given better tests here. Case K2 of the
+review, in which a victim ages behind another with one credit in hand, and
+case K3, in which a stale victim follows the copy of a later installation of
+its line, had no directed test then. The backpressure run now has one for
+each, and the run record "Review Cases K2 and K3 and the Mutant Survivors"
+gives them with the copies of the RTL on which they fail.

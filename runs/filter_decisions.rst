@@ -362,6 +362,17 @@ condition of the victim choice and a scan-only test enable, both named in
 "Line Invalidation: Routed Block and Sign-Off", and the enables of the root
 clock gate and of one event counter's clock gate, held on.
 
+The survivor of the write-back pick in the check on ``5fb724a`` sets bit 2
+of the entry number only in the last step of the pick, where it names the
+picked entry, so it does not confine write-backs to entries 4 to 7. A dirty
+entry just before the rotation pointer is then never written back while the
+pointer stays, and the updates that wait for a read are held behind it. The
+word-0 case catches it only where the flops of an empty entry start at
+zero, and sign-off starts them at all ones. The filter run now ends with a
+clk_l2 reset and a case that fails on the mutant rebuilt by hand, and
+sign-off's mutant check on ``7c66143`` caught it, 27 of 30 in all (run
+record "Review Cases K2 and K3 and the Mutant Survivors").
+
 The backpressure run's credit case failed on the change, because a
 promotion read now and then held the data bank of a fill while both fill
 buffer entries waited, so ``fill_ready`` fell for a cycle, as the interface
