@@ -26,13 +26,18 @@ proc output_net {inst} {
     return NULL
 }
 
-proc input_net {inst} {
+proc input_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
+            return $iterm
         }
     }
     return NULL
+}
+
+proc input_net {inst} {
+    set iterm [input_of $inst]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
 proc sta_pin {iterm} {
@@ -129,21 +134,91 @@ set early_by    20.0
 set feed_reach  [expr {60.0 * $dbu}]
 set macro_aim   [expr {$mean_arrival - $early_by}]
 
-proc best_feed {nets x y reach target} {
-    set best NULL
-    set best_miss inf
+# The buffer's input and its wire from the feed delay every register below the
+# feed too. A wire of 60 um on a BUFx4f net made 133 registers 25 ps late, a
+# port register among them, in the layout of 0c8dca2. Of the eight best fits,
+# the feed with the least sum of its miss and the delay that it adds below is
+# taken, and one that adds more than 8 ps is passed over.
+set feed_load_limit 8.0
+set feed_tries      8
+
+# Nets of the tree within reach of a place, each as {miss net}, best fit first
+proc ranked_feeds {nets x y reach target} {
+    set ranked {}
     foreach entry $nets {
         set net [lindex $entry 0]
         set driver [driver_of $net]
         lassign [$driver getAvgXY] found driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
-        set miss [expr {abs([slow_arrival [sta_pin $driver]] - $target)}]
-        if {$miss < $best_miss} {
-            set best $net
-            set best_miss $miss
+        lappend ranked [list [expr {abs([slow_arrival [sta_pin $driver]] - $target)}] $net]
+    }
+    return [lsort -real -index 0 $ranked]
+}
+
+proc best_feed {nets x y reach target} {
+    set ranked [ranked_feeds $nets $x $y $reach $target]
+    return [expr {[llength $ranked] ? [lindex $ranked 0 1] : "NULL"}]
+}
+
+# A register clocked from a net, or the net's driver where no register is
+# reached through buffers alone
+proc register_below {net} {
+    foreach entry [tree_nets $net] {
+        lassign $entry leaf_net leaf
+        if {!$leaf} continue
+        foreach iterm [$leaf_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [is_register $inst]} {
+                return [sta_pin $iterm]
+            }
         }
     }
-    return $best
+    return [sta_pin [driver_of $net]]
+}
+
+proc move_input {input net} {
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+}
+
+# Delay in ps that an input on a net adds below it
+proc load_delay {input net} {
+    set pin [register_below $net]
+    $input disconnect
+    estimate_parasitics -placement
+    set free [slow_arrival $pin]
+    $input connect $net
+    estimate_parasitics -placement
+    return [expr {[slow_arrival $pin] - $free}]
+}
+
+# Moves a buffer's input to its feed, and returns the delay added below it
+proc place_feed {input ranked tries limit} {
+    set best {}
+    set lightest {}
+    foreach entry [lrange $ranked 0 [expr {$tries - 1}]] {
+        lassign $entry miss feed
+        if {[llength $best] && $miss >= [lindex $best 0]} break
+        move_input $input $feed
+        set delay [load_delay $input $feed]
+        if {$delay <= $limit && (![llength $best] || $miss + $delay < [lindex $best 0])} {
+            set best [list [expr {$miss + $delay}] $feed $delay]
+        }
+        if {![llength $lightest] || $delay < [lindex $lightest 0]} {
+            set lightest [list $delay $feed]
+        }
+    }
+    if {[llength $best]} {
+        move_input $input [lindex $best 1]
+        return [lindex $best 2]
+    }
+    if {[llength $lightest]} {
+        move_input $input [lindex $lightest 1]
+        return [lindex $lightest 0]
+    }
+    return 0.0
 }
 
 set by_macro [dict create]
@@ -193,29 +268,68 @@ dict for {macro entries} $by_macro {
     dict set macro_buffers $macro [list [$block findInst [get_full_name $buffer]] $nets $pin_x $pin_y]
 }
 
+set feed_delays [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
     dict for {macro entries} $by_macro {
         lassign [dict get $macro_buffers $macro] buffer nets pin_x pin_y
         set miss [expr {[slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]] - $macro_aim}]
-        if {abs($miss) < 10.0} continue
-        set feed_pin [sta_pin [driver_of [input_net $buffer]]]
-        set feed [best_feed $nets $pin_x $pin_y $feed_reach [expr {[slow_arrival $feed_pin] - $miss}]]
-        if {$feed eq "NULL" || $feed eq [input_net $buffer]} continue
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $feed
-            }
-        }
+        if {abs($miss) < 10.0 && [dict exists $feed_delays $macro]} continue
+        set input [input_of $buffer]
+        set feed_pin [sta_pin [driver_of [$input getNet]]]
+        set ranked [ranked_feeds $nets $pin_x $pin_y $feed_reach [expr {[slow_arrival $feed_pin] - $miss}]]
+        dict set feed_delays $macro [place_feed $input $ranked $feed_tries $feed_load_limit]
     }
 }
 
 estimate_parasitics -placement
 dict for {macro entries} $by_macro {
     set arrival [slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]]
-    puts [format "Macro clock: %s at %.1f ps, %+.1f ps from the registers' mean" \
-        $macro $arrival [expr {$arrival - $mean_arrival}]]
+    puts [format "Macro clock: %s at %.1f ps, %+.1f ps from the registers' mean, %.1f ps added below its feed" \
+        $macro $arrival [expr {$arrival - $mean_arrival}] [dict get $feed_delays $macro]]
+}
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+# Port budgets count from the registers' mean arrival, so the registers on port
+# paths are reported against it at both corners. Sign-off's functional mode
+# holds scan_en low, and so it is held here while they are found, to keep the
+# scan enables off the port paths.
+set_case_analysis 0 [get_ports scan_en]
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [$pin instance]] 1
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [get_full_name [$pin instance]] 1
+        }
+    }
+}
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+dict for {corner times} [::clock_arrival::sinks clk_l2] {
+    set registers {}
+    set ports {}
+    dict for {pin time} $times {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        lappend registers $time
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            lappend ports [list $time [get_full_name $pin]]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set ports [lsort -real -index 0 $ports]
+    lassign [lindex $ports 0] earliest earliest_pin
+    lassign [lindex $ports end] latest latest_pin
+    puts [format "Port registers: %d at the %s corner, %+.1f to %+.1f ps from the mean of %d registers (%s, %s)" \
+        [llength $ports] $corner [expr {$earliest - $mean}] [expr {$latest - $mean}] [llength $registers] \
+        $earliest_pin $latest_pin]
 }
 
 # ------------------------------------------------------------------------------
