@@ -979,6 +979,14 @@ the free and gated branches to within 30 ps at the port registers. The macro
 clock pins may be taken up to 40 ps early, since setup into them has about
 900 ps to spare.
 
+Each macro is clocked through a buffer of its own beside its clock pins. The
+buffer is fed from the net of the register tree, within 60 um of the pins,
+whose arrival puts the macro nearest to 20 ps ahead of the registers' mean.
+The buffer's input and its wire from the feed delay every register below the
+feed too, so a feed that delays those registers by more than 8 ps is passed
+over, and among the others the feed with the least sum of that delay and its
+miss of the aim is taken.
+
 
 Timing Budget
 =============
