@@ -179,6 +179,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0 edges
      - 0
      - 9,739, 56,326
+   * - port register skew (flow ``f0b2ab5``)
+     - ``0c8dca2``
+     - GDS, sign-off slack, electrical and clocks
+     - +64.9 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0 edges
+     - 0
+     - 9,710, 55,995
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -204,6 +213,8 @@ Record                             Subject
 ``release_1_0.rst``                clean-checkout sign-off of release 1.0
 ``model_check.rst``                model check of the line protocol, and tag
                                    parity at a line invalidation
+``port_register_skew.rst``         clk_l2 port registers against their mean
+                                   arrival, macro clock feeds
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run
