@@ -118,8 +118,8 @@ The cause of each group is given in the table below.
 
 No late register was moved away from its cluster by placement or the ECO
 round. ``queue_hit[2]`` stayed within 0.2 um of its detailed placement up to
-the final layout. The early groups lie within 19 ps of the mean at every corner and
-were left as they are.
+the final layout. The early groups lie within 19 ps of the mean at every
+corner and were left as they are.
 
 Fix
 ===
@@ -272,8 +272,11 @@ Not Checked
 ===========
 
 Only the slack, electrical and clocks checks of sign-off were run on this
-layout. The other checks, the hand-off views and the project's own checks were
-not run again. The figures through the macros rest on their typical-only
+layout. The other checks, among them equivalence, the hand-off views and the
+project's own checks were not run again. The figures that the release run
+recorded for sign-off's record check (setup slack, clock and port skew, placed
+cells) differ from this layout by more than the 2% that it allows, so that
+check will fail on a full run until they are recorded again. The figures through the macros rest on their typical-only
 views. Three tag macros are clocked 44 to 60 ps after the registers' mean in
 both layouts, which the specification's clock structure does not address, and
 data pair 1, half 0 is now clocked 39.6 ps early, just inside the 40 ps that it
