@@ -987,6 +987,13 @@ feed too, so a feed that delays those registers by more than 8 ps is passed
 over, and among the others the feed with the least sum of that delay and its
 miss of the aim is taken.
 
+The aim is not reached for every macro. On the layout of ``f0b2ab5``, read at
+SS with sign-off's parasitics, the data macros were clocked 9.0 to 39.6 ps
+ahead of the registers' mean and the filter macro 15.9 ps ahead, but the tag
+macros 4.1 to 52.5 ps after it (run record "Port Register Skew"). Why the feeds
+near the tag macros arrive late was not traced. Setup and hold through the tag
+macros are met at sign-off.
+
 
 Timing Budget
 =============
