@@ -38,7 +38,7 @@ generated inside the block.
    * - Pin
      - Edge and place
      - Functional mode
-     - Shift mode
+     - Shift and capture
      - Contents
    * - ``clk_l2``
      - south, M5, x = 116.556 um
@@ -195,9 +195,9 @@ The L1I, L2 and prefetcher must share ``rst_l2_n``. While it is asserted they
 hold their valids and ``casc_credit`` low, and after it they return no fill or
 credit for a request or cascade made before it.
 
-Both resets must be asserted when the block leaves shift mode, because shift
-mode holds both synchronized resets inactive and the flops keep the last
-pattern. ``rst_l2_n`` and ``presetn`` are asserted before ``scan_mode`` and
+Both resets must be asserted when the block leaves scan, because shift and
+capture modes hold both synchronized resets inactive and the flops keep the
+last pattern. ``rst_l2_n`` and ``presetn`` are asserted before ``scan_mode`` and
 ``scan_en`` return to 0, and are held for at least 3 cycles of each clock after
 ``scan_mode`` has fallen, with both clocks running.
 
@@ -342,7 +342,7 @@ The minimum delay of each port is 0 from the same point.
    * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``scan_mode``
      - W
      - clk_l2
-     - 470.6 functional, 4000 shift
+     - 470.6 functional, 4000 shift and capture
      -
    * - ``scan_in[7]``, ``scan_out[7]``
      - W
@@ -353,7 +353,9 @@ The minimum delay of each port is 0 from the same point.
 The time left inside is the period less the setup uncertainty of 35 ps, an
 on-chip variation allowance of 5% of the period and the external delay, as
 "Tours-IPB Specification", Timing Budget, derives it. Hold is checked with an
-uncertainty of 8 ps at the slow and fast corners.
+uncertainty of 8 ps at the slow and fast corners. In shift and capture modes
+every port has an external delay of 4000 ps, 40% of the 10 ns period of its
+clock.
 
 
 Scan
@@ -362,10 +364,37 @@ Scan
 Modes and chains
 ----------------
 
-The block has full scan with eight chains. In shift mode ``scan_mode`` and
-``scan_en`` are 1, both clocks run at 100 MHz, the clock gates are transparent
-and both synchronized resets are held inactive. In functional mode both
-controls are 0. No capture mode is constrained.
+The block has full scan with eight chains and the three modes of the table
+below. The test modes run both clocks at 100 MHz. In both, ``scan_mode`` holds
+every clock gate transparent and both synchronized resets inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Flops take
+   * - functional
+     - 0
+     - 0
+     - their functional inputs, at 850 MHz on clk_l2
+   * - shift
+     - 1
+     - 1
+     - the previous flop of their chain
+   * - capture
+     - 1
+     - 0
+     - their functional inputs, on one pulse of their clock
+
+Capture is constrained at 100 MHz for stuck-at patterns. No at-speed capture
+is constrained, so transition patterns must not be applied to the block. The
+clocks stay asynchronous in capture mode, and a pattern that pulses both
+clocks must mask every flop that a crossing of "Tours-IPB Specification",
+section 8.1, feeds. The reset pins still reach the first flops of their
+synchronizers, which capture them like any other flop.
 
 Chains 0 to 6 hold the clk_l2 flops and chain 7 the pclk flops, so no chain
 crosses a clock. The chains are stitched by location after global placement.
@@ -441,7 +470,11 @@ stitch builds the tree with a buffer for each run of 24 flops along a chain
 and a buffer for each 24 of those, and timing repair has sized and split it
 since. ``scan_en`` and ``scan_mode`` are timed at 40% of the shift period
 (4 ns), and the chip's distribution of these controls must fit the rest of
-that budget. In the sign-off functional mode both are held at 0.
+that budget. Each sign-off mode holds both at the values of the table in
+`Modes and chains`_, so the change of ``scan_en`` between shift and capture is
+timed by none of them. The layout flow times ``scan_en`` into the clk_l2
+flops at the functional clock with an external delay of 470.6 ps, far tighter
+than the test clock.
 
 
 Supply Pins and IR Drop
@@ -937,6 +970,9 @@ The files are listed in the table below.
    * - ``tours_ipb_shift.sdc``
      - shift-mode constraints as sign-off reads them, resolved on the routed
        block
+   * - ``tours_ipb_capture.sdc``
+     - capture-mode constraints as sign-off reads them, resolved on the routed
+       block
 
 The timing models are of the functional mode, in which ``scan_en`` and
 ``scan_mode`` are held at 0 and have no arcs. Their setup, hold and output arcs
@@ -947,8 +983,8 @@ derate the models came within 5.3 ps of sign-off's port slack at SS and FF,
 and read the hold of outputs up to 3.6 ps better than sign-off (run record
 "Hand-off Views of the Routed Block"). ``rst_l2_n`` and ``presetn`` carry setup
 and hold arcs to their first synchronizer flops, which the level above should
-replace by the bound on the reset pins given in `Resets`_. No shift-mode
-timing model is written.
+replace by the bound on the reset pins given in `Resets`_. No timing model of
+the shift or capture mode is written.
 
 The platform gives one set of extraction rules, so the three SPEF files hold
 the same parasitics. The macros have a typical timing view only, which serves
@@ -1041,8 +1077,13 @@ with their figures in ``signoff/pending``.
 4. The block places at 51,223 cells and routes at 56,335, against the
    requirements' estimate of about 50,000, with ``OPT_ENTRIES`` at 24. The
    hold cells (4,177) and the clock tree (927) make most of the difference.
-5. No capture mode is constrained, so capture cycles with ``scan_mode`` = 1
-   and ``scan_en`` = 0 are not timed.
+5. Capture is constrained at 100 MHz for stuck-at patterns only, and no
+   at-speed capture is constrained. The change of ``scan_en`` between shift
+   and capture is timed by no sign-off mode, because each holds it constant.
+   A probe on the hand-off layout read at least 38.7 ps of hold and 5.4 ns of
+   setup on those paths. Sign-off's sdc check fails on the capture mode until
+   the specification's limits give its clocks and ports (run record "Capture
+   Mode Constraints").
 6. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
    vias of the GDS to the cells' pins and takes the macros as their LEF pins,
    and its DRC deck runs on a sample of the die's windows.

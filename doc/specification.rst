@@ -934,7 +934,8 @@ section 7, gives what each reset shows at the ports.
 Modes
 -----
 
-The block has two modes, listed in the table below.
+The block has three modes, listed in the table below. Each has its own
+constraints in ``constraints/``.
 
 .. list-table::
    :header-rows: 1
@@ -950,11 +951,19 @@ The block has two modes, listed in the table below.
      - both 100 MHz
      - ``scan_en`` = 1, ``scan_mode`` = 1, every clock gate transparent, both
        synchronized resets held inactive
+   * - ``capture``
+     - both 100 MHz
+     - ``scan_en`` = 0, ``scan_mode`` = 1, every clock gate transparent, both
+       synchronized resets held inactive
 
 Eight scan chains shift in ``shift`` mode. Chains 0 to 6 hold the clk_l2 flops
-and chain 7 the pclk flops, so that no chain crosses a clock. Both resets are
-asserted when the block leaves ``shift`` mode, so that it never starts from the
-last pattern.
+and chain 7 the pclk flops, so that no chain crosses a clock. In ``capture``
+mode every flop takes its functional input on one pulse of its clock. Capture
+runs at the shift frequency for stuck-at patterns, and no at-speed capture is
+constrained. The two clocks stay asynchronous in ``capture`` mode, so a
+pattern that pulses both must mask the flops that the crossings of section 8.1
+feed. Both resets are asserted when ``scan_mode`` falls, so that the block
+never starts from the last pattern.
 
 
 Clock Structure
@@ -1020,7 +1029,7 @@ block for a port path.
      - 4000
      - 10000 - 35 - 500 - 4000
      - 5465
-   * - ``scan_`` (shift)
+   * - every port (shift, capture)
      - 10000
      - 4000 (40%)
      - 10000 - 35 - 500 - 4000
