@@ -179,6 +179,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0 edges
      - 0
      - 9,739, 56,326
+   * - capture mode (constraints ``5060dc5``)
+     - ``0c8dca2``
+     - sign-off timing and crossings on the release layout
+     - +38.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - not run
+     - not run
+     - not recorded, 56,326
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -204,6 +213,7 @@ Record                             Subject
 ``release_1_0.rst``                clean-checkout sign-off of release 1.0
 ``model_check.rst``                model check of the line protocol, and tag
                                    parity at a line invalidation
+``capture_mode.rst``               scan capture mode constrained and timed
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run
