@@ -197,6 +197,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0 edges
      - 0
      - 9,710, 55,995
+   * - capture mode (constraints ``5060dc5``)
+     - ``0c8dca2``
+     - sign-off timing and crossings on the release layout
+     - +38.2 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - not run
+     - not run
+     - not recorded, 56,326
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -225,6 +234,7 @@ Record                             Subject
 ``mutant_tests.rst``               review cases K2 and K3, the mutant survivors
 ``port_register_skew.rst``         clk_l2 port registers against their mean
                                    arrival, macro clock feeds
+``capture_mode.rst``               scan capture mode constrained and timed
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run
