@@ -971,8 +971,8 @@ The files are listed in the table below.
      - shift-mode constraints as sign-off reads them, resolved on the routed
        block
    * - ``tours_ipb_capture.sdc``
-     - capture-mode constraints as sign-off reads them, resolved on the routed
-       block
+     - capture-mode constraints, resolved on the routed block (sign-off does
+       not judge this mode)
 
 The timing models are of the functional mode, in which ``scan_en`` and
 ``scan_mode`` are held at 0 and have no arcs. Their setup, hold and output arcs
@@ -1081,9 +1081,12 @@ with their figures in ``signoff/pending``.
    at-speed capture is constrained. The change of ``scan_en`` between shift
    and capture is timed by no sign-off mode, because each holds it constant.
    A probe on the hand-off layout read at least 38.7 ps of hold and 5.4 ns of
-   setup on those paths. Sign-off's sdc check fails on the capture mode until
-   the specification's limits give its clocks and ports (run record "Capture
-   Mode Constraints").
+   setup on those paths. The specification's limits give clocks and ports for
+   the functional and shift modes only, and sign-off's sdc check fails on any
+   other mode, so the sign-off configuration leaves the capture mode out. The
+   capture constraints were timed once, on the layout of release 1.0, with
+   setup and hold met at SS, TT and FF (run record "Capture Mode
+   Constraints").
 6. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
    vias of the GDS to the cells' pins and takes the macros as their LEF pins,
    and its DRC deck runs on a sample of the die's windows.

@@ -12,8 +12,9 @@ Capture Mode Constraints
 The block had constraints for the functional and the shift mode only, so
 capture cycles, with ``scan_mode`` at 1 and ``scan_en`` at 0, were timed by
 no constraint. ``constraints/capture.sdc`` (commit ``5060dc5``) adds the
-capture mode, and ``signoff/tours_ipb.toml`` (commit ``853626e``) times and
-searches it beside the other two. The mode was judged on the release layout of
+capture mode, and ``signoff/tours_ipb.toml`` (commit ``853626e``) timed and
+searched it beside the other two until the mode was taken out again (section
+"Limits of the Mode"). The mode was judged on the release layout of
 ``0c8dca2``, from a copy of the release build folder, with the command below.
 It ran the checks that read the constraints, and no other check. It took
 2 hours 20 minutes, almost all of it in the sdc check.
@@ -180,9 +181,14 @@ folder with ``capture`` added to the modes of five entries (the shift entry of
 ``clk_l2``, the entry of ``pclk``, the ``scan_*`` ports, the clock and reset
 ports, and every other port in shift mode) passed all 33 items of the sdc check
 in an early run, in which exceptions and constrained passed as well. Until the
-limits have such entries, sign-off and its early run fail on the capture mode. The next whole
-run's record check will also see the new exception and endpoint counts, since
-``runs/signoff.csv`` holds those of the two modes before.
+limits have such entries, sign-off and its early run fail on the capture mode.
+
+A whole sign-off run with the mode in the configuration, on the layout of
+``2e9c8f5``, failed on the same six items and passed every other check. The
+mode was therefore taken out of ``signoff/tours_ipb.toml`` again in
+``62adfbc``. ``constraints/capture.sdc`` stays, and ``make views`` still
+writes its resolved copy, but sign-off judges only the functional and shift
+modes in every run.
 
 Paths of the Test Controls
 ==========================
@@ -236,8 +242,9 @@ Not Checked
 ===========
 
 At-speed capture of ``clk_l2`` is not constrained, and the block supports no
-transition patterns. The capture mode does not meet the sdc check of sign-off
-until the limits name it. No capture pattern was generated or simulated, so the
+transition patterns. The capture mode is not in the sign-off configuration,
+because its sdc check fails until the limits name the mode, so only the run
+above timed it. No capture pattern was generated or simulated, so the
 masking of the crossings rests on the rule stated in the integration notes.
 No timing model of the capture mode is written. The whole sign-off
 configuration was not run with the new mode, and the checks left out of the
