@@ -1115,9 +1115,10 @@ on a die over the limit. The utilization of a later netlist in this core is
 printed by the check and is not held.
 
 The block with ``OPT_ENTRIES`` at 24 places at 51,223 cells and routes at
-56,335, with taps, fill and decap left out and the macros counted (layout of
-commit ``0c8dca2``, counted by ``checks/cell_classes.py``). The table below
-gives both counts by class.
+56,004, with taps, fill and decap left out and the macros counted. The placed
+count is that of the layout of commit ``0c8dca2`` and the routed count that of
+``2e9c8f5``, whose placement is the same, both counted by
+``checks/cell_classes.py``. The table below gives both counts by class.
 
 .. list-table::
    :header-rows: 1
@@ -1134,40 +1135,40 @@ gives both counts by class.
      - 223
    * - Other logic
      - 23,715
-     - 23,792
+     - 23,835
    * - Inverters at flop outputs
      - 3,473
-     - 3,468
+     - 3,458
    * - Inverters into flop D
      - 339
-     - 354
+     - 348
    * - Port buffers
      - 1,895
-     - 1,889
+     - 1,891
    * - Repair buffers and inverters, scan enable tree
      - 4,771
-     - 4,724
+     - 4,561
    * - Clock tree buffers
      -
      - 927
    * - Hold buffers
      -
-     - 4,177
+     - 4,010
    * - Other inverters, buffers and ties
      - 1,993
-     - 1,967
+     - 1,937
    * - Macros
      - 9
      - 9
    * - Total
      - 51,223
-     - 56,335
+     - 56,004
 
 The placed block is 2.4% over 50,000 cells, and the planned size is
 corrected to it. Each outstanding entry adds about 320 placed cells (run
 record "Cell Classes and OPT_ENTRIES"), so 24 entries come nearest 50,000.
-Hold and port buffers come to 6,066 cells against the 5,000 planned, and the
-clock tree adds 927, which puts the routed block 12.7% over 50,000. Each fill
+Hold and port buffers come to 5,901 cells against the 5,000 planned, and the
+clock tree adds 927, which puts the routed block 12.0% over 50,000. Each fill
 data bit needs one hold cell, because its minimum input delay of 0 counts
 from the early arrival of the reference register while the fill register is
 captured late. A hold margin of 4 ps after the clock tree saved about 2,000
