@@ -918,8 +918,8 @@ reset, because no ASAP7 scan flop has an asynchronous one. The synchronized
 clk_l2 reset is part of the enable of the root gate and of every local gate,
 so a reset reaches the gated branch even when the gates were closed. The ready
 outputs ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are flops, and each
-takes the reset of the next cycle from the first synchronizer flop, so the
-ports still close in the first cycle of the synchronized reset.
+is masked by the synchronized reset on its way to the pin, so the ports close
+in the first cycle of the synchronized reset.
 
 A reset of clk_l2 alone clears lines, table, queues, pipelines and counters,
 restores the credits, and starts the filter sweep. The APB registers keep their
