@@ -1068,16 +1068,13 @@ with their figures in ``signoff/pending``.
    cycles, because decisions take the single port of the counter macro. With
    every word cache entry dirty when the stream moves to new words, the loss
    has no bound until a cycle without a candidate.
-2. The clk_l2 port registers lie within 33.5 ps of their mean arrival at SS,
-   over the 30 ps that the specification sets for the tree, though within
-   sign-off's limit.
-3. The latency bound of 6 cycles from lookup to promotion holds only while the
+2. The latency bound of 6 cycles from lookup to promotion holds only while the
    L2 returns each credit within 4 cycles of taking a line. A later return
    delays promotions but loses none.
-4. The block places at 51,223 cells and routes at 56,335, against the
+3. The block places at 51,223 cells and routes at 56,004, against the
    requirements' estimate of about 50,000, with ``OPT_ENTRIES`` at 24. The
-   hold cells (4,177) and the clock tree (927) make most of the difference.
-5. Capture is constrained at 100 MHz for stuck-at patterns only, and no
+   hold cells (4,010) and the clock tree (927) make most of the difference.
+4. Capture is constrained at 100 MHz for stuck-at patterns only, and no
    at-speed capture is constrained. The change of ``scan_en`` between shift
    and capture is timed by no sign-off mode, because each holds it constant.
    A probe on the hand-off layout read at least 38.7 ps of hold and 5.4 ns of
@@ -1087,14 +1084,14 @@ with their figures in ``signoff/pending``.
    capture constraints were timed once, on the layout of release 1.0, with
    setup and hold met at SS, TT and FF (run record "Capture Mode
    Constraints").
-6. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
+5. The kit has no antenna rules and no LVS deck. Sign-off traces the metal and
    vias of the GDS to the cells' pins and takes the macros as their LEF pins,
    and its DRC deck runs on a sample of the die's windows.
-7. The macros have typical timing views only, so every path through them is
+6. The macros have typical timing views only, so every path through them is
    an estimate. Their power in the IR analysis is the specification's figure,
    not a measurement, so the strap currents and drops are estimates too.
-8. No shift-mode timing model is written, and DRC and LVS were not run on the
+7. No shift-mode timing model is written, and DRC and LVS were not run on the
    views GDS, whose macro cells are abstracts (`Hand-off Views`_).
-9. The kit gives no current density limits, so the strap currents were not
+8. The kit gives no current density limits, so the strap currents were not
    judged for electromigration. The chip must check the current at each
    strap end against its current density rules.
