@@ -9,7 +9,7 @@ tours_ipb,bench_filter_training_lost_per_kcycle,337
 tours_ipb,bench_filter_training_updates_per_kcycle,371
 tours_ipb,bench_idle_end_ns,4325
 tours_ipb,bench_idle_start_ns,797
-tours_ipb,bench_invalidate_cycles,10
+tours_ipb,bench_invalidate_cycles,9
 tours_ipb,bench_lookup_hit_cycles,3
 tours_ipb,bench_lookup_promote_cycles,6
 tours_ipb,bench_outstanding_peak,24
@@ -24,17 +24,17 @@ tours_ipb,bench_workload_end_ns,5007
 tours_ipb,bench_workload_start_ns,1010
 tours_ipb,bench_workload_training_lost_per_kcycle,0
 tours_ipb,bench_workload_training_updates_per_kcycle,358
-tours_ipb,cell_area_um2,9738.54
+tours_ipb,cell_area_um2,9710
 tours_ipb,core_area_um2,30254.5
 tours_ipb,die_area_um2,32123.1
 tours_ipb,excepted_endpoints,214
 tours_ipb,exceptions,14
-tours_ipb,hold_slack_ns,0.003058
+tours_ipb,hold_slack_ns,0.002127
 tours_ipb,max_delays_ns,1
 tours_ipb,period_ns,1.17647
-tours_ipb,power_mw,20.4271
+tours_ipb,power_mw,20.3531
 tours_ipb,prefetch_efficiency,0.94
-tours_ipb,setup_slack_ns,0.038202
+tours_ipb,setup_slack_ns,0.064851
 tours_ipb,synth_cells,44825
 tours_ipb,timed_endpoints,64984
-tours_ipb,wire_length_um,599420
+tours_ipb,wire_length_um,598544
