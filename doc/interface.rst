@@ -526,7 +526,8 @@ saturates at 0 and 3. The updates are these.
 * Down, on the choice of a valid, unreferenced victim with good tag parity.
 
 A candidate's filter decision includes every update that was triggered before
-the cycle of the candidate's transfer and not dropped. An update is triggered
+the cycle of the candidate's transfer and not dropped, unless the candidate is
+decided without its counter (below). An update is triggered
 in the first cycle of ``dmd_rsp_valid`` of the lookup that causes it, or in the
 first cycle of ``preq_valid`` of the allocation that chose the victim. An update
 triggered in or after the candidate's transfer cycle may or may not be
@@ -542,6 +543,14 @@ down is dropped. The filter's reads for decisions come first, so updates are
 dropped only while candidates for words outside the cache take the filter in
 nearly every cycle. The specification's Filter Scheme section gives the
 cache, its port schedule and the bounds on dropped updates.
+
+While training waits, the filter takes a training turn in at least one cycle
+in 8, and in the cycle after it when updates wait. A candidate whose cycle 1
+is a turn and whose filter word is not in the cache or arriving is decided as
+if its counter were 2, and is counted (counter 20). With the reset value of
+``THRESHOLD`` it passes. A dirty cache word is written back within 63 cycles,
+and a held update is applied within 17 cycles of the cycle from which
+training waits, as the specification's Filter Scheme section derives.
 
 A probe gives a counter that is below the threshold a way back up. When
 ``PF_ENABLE`` = 1 and ``PROBE`` is not 0, the candidates that fail the threshold
@@ -1090,9 +1099,8 @@ with no request or fill outstanding, are exact.
 Counters
 ========
 
-The 21 counters are listed in the table below. Each counts the events of its
-row once, from the end of the last clk_l2 reset. Index 20 is reserved and
-reads 0.
+The 22 counters are listed in the table below. Each counts the events of its
+row once, from the end of the last clk_l2 reset.
 
 .. list-table::
    :header-rows: 1
@@ -1172,6 +1180,11 @@ reads 0.
    * - 19
      - line invalidations
      - a transfer on ``fill_inv_``
+   * - 20
+     - decided without counter
+     - a candidate whose cycle 1 is a training turn and whose filter word is
+       neither cached nor arriving, decided with the counter value 2 (it is
+       also counted as filtered or passed)
    * - 21
      - candidates passed
      - a candidate that passes the filter, by its counter or as a probe

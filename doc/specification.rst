@@ -440,7 +440,11 @@ The scheme below replaced the queue-head filter read of the frozen RTL in
 commit ``6c6d665``, because the filter run decided only 491 candidates per
 1,000 cycles against the requirement of one candidate filtered per cycle.
 It is a design change, and its review is answered by cases F1 to F5 of
-"Tours-IPB Design Review".
+"Tours-IPB Design Review". Release 1.2 adds training turns (section 6.4),
+made as a functional ECO on the routed block of release 1.1, because with
+every cache entry dirty and every candidate missing the cache no entry was
+ever written back and the loss of updates had no bound. Its review is
+answered by cases T1 onward of "Tours-IPB Design Review".
 
 Decision
 --------
@@ -455,6 +459,14 @@ is compared with ``THRESHOLD`` in cycle 2. An update of a cached entry in
 the candidate's cycle 1 is therefore not seen, while one sent to a slot in
 that cycle is applied to the word read for the candidate.
 
+In a training turn (section 6.4) the port belongs to training. A candidate
+whose cycle 1 is a turn and whose word is neither cached nor arriving makes
+no read. It is decided with the counter value 2, the value after
+initialization, and is counted as decided without its counter (counter 20).
+The threshold compare and the probe path then treat it like any other
+candidate, so it passes at ``THRESHOLD`` 2 or less. A candidate whose word
+is cached or arriving in a turn is decided as usual.
+
 A candidate that fails is dropped and counted as filtered, unless it passes
 as a probe. A candidate that passes is counted as passed, and is then
 dropped as a duplicate, dropped for lack of room, or placed in the
@@ -464,7 +476,7 @@ therefore add up to the candidates accepted.
 Word cache and update slots
 ---------------------------
 
-The filter holds the state of the table below beside the macro, 376 flops in
+The filter holds the state of the table below beside the macro, 383 flops in
 all.
 
 .. list-table::
@@ -484,6 +496,9 @@ all.
        one was made
    * - Rotation pointer
      - the entry after the one last filled
+   * - Turn state
+     - the 3-bit wait count, the 3-bit turn pointer, and whether the cycle is
+       a second turn
 
 The cache and the slots follow the rules below.
 
@@ -510,6 +525,10 @@ The cache and the slots follow the rules below.
    wait for the next read of the word.
 5. A dirty entry is never replaced. It becomes clean when it is written back,
    unless an update changes it in the cycle of the write.
+6. A first turn frees the entry at the turn pointer. The entry is invalid
+   from the next cycle, unless an update changes it or a word is placed in
+   it in the turn cycle. A dirty entry is written back in that cycle before
+   it is freed.
 
 A word held in a slot never has an entry, and an entry's word is never held
 in a slot.
@@ -522,98 +541,100 @@ each cycle the port does at most one access, chosen in the order below.
 
 1. Sweep write, during initialization only.
 2. Decision read, for a candidate in cycle 1 whose word is neither cached nor
-   arriving.
-3. Write-back of the first dirty entry from the rotation pointer on.
+   arriving, except in a turn.
+3. Write-back of the first dirty entry from the rotation pointer on. In a
+   first turn only the entry at the turn pointer is written back, and in a
+   second turn none.
 4. Read of the word of the oldest waiting update whose word does not arrive
    in this cycle. When the oldest slot's word arrives, the next slot's word
    is read instead, if that slot holds an update.
 
-A decision read never waits, so the filter decides one candidate in every
-cycle whatever training does. A cycle is free for the last two accesses when
-it has no candidate in cycle 1, or when that candidate's word is cached or
-arriving. Write-backs start at the rotation pointer because new words are
-placed from it on. A fixed lowest-index choice would clean the same entry in
-every free cycle while new words refill it.
+A cycle that no decision read takes is free for the last two accesses. It
+has no candidate in cycle 1, or its candidate's word is cached or arriving,
+or it is a turn. Write-backs start at the rotation pointer because new words
+are placed from it on. A fixed lowest-index choice would clean the same
+entry in every free cycle while new words refill it.
+
+Training turns
+--------------
+
+Training waits in a cycle when an entry is dirty or a slot holds an update.
+The wait count rises by one in each such cycle and clears in any other
+cycle. When it reaches 7 the cycle is a first turn, and the count clears.
+The cycle after a first turn is a second turn when a slot held an update in
+the first turn. The turn pointer moves to the next entry at every first
+turn. ``TURN_WAIT``, 7, sets the wait, so a first turn falls in every 8
+cycles while training waits, and a second turn may follow it.
+
+A first turn frees the entry at the turn pointer (rule 6). If the entry is
+dirty it is written back in that cycle, and otherwise the port reads the
+word of the oldest waiting update. A second turn reads the word of the
+oldest waiting update whose word does not arrive, and writes nothing back.
+The entry freed by the first turn is invalid when that word arrives, and no
+other word arrives with it, so the word is placed and its waiting updates
+are applied.
+
+The bounds below follow, for any candidate traffic. Cycle e is the first
+cycle in which an entry is dirty or an update is held in a slot.
+
+* Port share. Training takes at least one port cycle in every 8 cycles in
+  which it waits. The first turn comes at the latest in cycle e + 7.
+* Dirty entry. The turn pointer visits every entry once in 8 first turns,
+  so a dirty entry is written back at the latest in the 8th first turn from
+  cycle e, in cycle e + 7 + 7 x 8 = e + 63, if no free cycle has written it
+  back before.
+* Waiting update. An update held in slot 0 at a first turn in cycle t is
+  applied in cycle t + 2 at the latest. Its word is read in the first turn
+  when the entry at the turn pointer is clean, and arrives in cycle t + 1,
+  or in the second turn, and arrives in cycle t + 2. An update held in slot
+  1 moves to slot 0 by then and is applied at the next first turn, in cycle
+  t + 10. An update held from cycle e is therefore applied by cycle
+  e + 7 + 10 = e + 17, unless it is applied earlier by a read of its word.
+
+A first turn whose freed entry takes an update, or a placed word, in the
+turn cycle leaves the entry valid. The word read for the oldest slot is then
+placed only if another entry is free, and otherwise the update waits for the
+next first turn, 8 cycles later. Each such turn defers the bound on a
+waiting update by 8 cycles. The update that kept the entry is itself kept.
+The testbench checks both bounds in every cycle, and reports the longest
+waits it measured (section 6.6).
+
+A turn costs decisions their counters. With trigger PCs spread over all
+words, nearly every candidate misses the cache, so about 2 candidates in 8
+are decided with the value 2 while training waits. With trigger PCs on at
+most 8 words every candidate finds its word in the cache, and no turn takes
+a counter. The figures of both runs are in section 6.6.
 
 Port budget
 -----------
 
 Training needs one write for every dirty entry written back, and one read for
-every update whose word no decision brings in. The budget therefore rests on
-how often a decision finds its word in the cache. The table below gives the
-two bounding cases, measured by the workload and filter runs of testbench
-``b24f0e2`` on RTL ``75ea014``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 19 19 19 19
-
-   * - Trigger PCs
-     - Decision reads per 1,000 cycles
-     - Free cycles per 1,000 cycles
-     - Updates per 1,000 cycles
-     - Updates lost (run)
-   * - at most 8 words, each placed
-     - 0
-     - 1,000
-     - 358
-     - 0 of 1,218 (``workload``)
-   * - all 256 words, a new word every cycle
-     - at least 969
-     - at most 31
-     - 371
-     - 944 of 1,039 (``filter``)
-
-With at most 8 words, each word is placed at its first read unless every
-entry is dirty (see "Training loss" below). A placed word is replaced only by
-another read, and none is made while every word hits, so
-no decision uses the port. Every update lands in a cached entry, and every
-cycle is free for the write-backs, at most one for each update. The port
-then carries at most the update rate, about 0.36 accesses per cycle in the
-workload run, whose eight trigger PCs fold to eight words, and no update is
-lost.
-
-With the trigger PCs spread over all 256 words, each word returns once in
-256 candidates. A clean entry is replaced within 8 reads, long before its
-word returns, so only dirty entries are ever hit, each at most once in 256
-cycles. That leaves at most 8 free cycles in 256, or 31 in 1,000. At 371
-updates per 1,000 cycles, a word gathers 371 x 256 / 1,000 / 256 = 0.37
-updates between two of its reads. Kept updates are not limited to the free
-cycles. An update that lands in a cached entry uses no port cycle, about
-8/256 of the updates or 11.6 per 1,000 cycles, and each write-back lets the
-word placed next take up to 2 slot updates. The bound is therefore about
-11.6 + 2 x 31 = 74 kept updates per 1,000 cycles. The filter run kept 95 of
-1,039 updates over 2,799 cycles, 34 in 1,000 cycles, and the rest are lost.
+every update whose word no decision brings in. Decision reads take every
+cycle that is not free, and turns give training at least 1 cycle in 8, and 2
+in 8 while updates wait. The table below gives the two bounding cases,
+measured by the workload and filter runs (section 6.6).
 
 Training loss
 -------------
 
-Decisions come first, and training takes only the port cycles that decisions
-leave. An update is lost only when its word is neither cached nor placed in
-that cycle and both slots hold updates. Every lost update is counted
-(counter 16).
+Decisions come first outside turns, and training takes the port cycles that
+decisions leave and the turns. An update is lost only when its word is
+neither cached nor placed in that cycle and both slots hold updates. Every
+lost update is counted (counter 16).
 
 * With trigger PCs on at most 8 words, no update is lost once each word has
   been placed.
 * With a candidate in every cycle and trigger PCs on more words than the
   cache holds, training is kept by updates that land in cached entries, by
-  slot updates joined to words that are placed, and by the free cycles. The
-  rest is lost. The spread order of the filter run is the worst case
-  measured, at 34 kept updates per 1,000 cycles.
+  slot updates joined to words that are placed, by the free cycles and by
+  the turns. Each pair of turns places the word of the oldest waiting update
+  and applies up to 2 waiting updates.
 
-Write-backs stop while every candidate misses the cache, because every
-cycle then carries a decision read. If all 8 entries are dirty when the
-candidates move to new words, no word read is placed and no candidate hits,
-so nothing is written back and every update of an uncached word beyond the
-two slots is lost for as long as ``cand_valid`` stays high on missing words.
-This loss has no bound in the design. The first free cycle ends it. One
-entry is written back, the next word read is placed there, and each placed
-word that a candidate hits frees another cycle. In the filter run a change
-to eight words held in every cycle, after a gap of one or two cycles, lost
-42 updates in its first 2,000 cycles and none in the next 1,000
-(``filter_change_gap_lost_late``). The same change with no gap lost 17 and
-then none, because an entry was clean at the switch. A switch with all 8
-entries dirty and no gap is not reproduced by the testbench.
+When all 8 entries are dirty and the candidates move to new words, each
+first turn writes back the entry at the turn pointer and frees it, and the
+second turn places the word of the oldest waiting update in it. The loss
+therefore stays within the rate that the turns serve, and no longer grows
+for as long as ``cand_valid`` stays high on missing words.
 
 A lost update leaves its counter at the older value, so the filter follows a
 PC's usefulness more slowly, but no decision waits for it. The loss of the
@@ -669,6 +690,18 @@ and are then lost. The first free cycle writes back the first dirty entry
 from the rotation pointer on, which then takes the next word read. A cycle
 without a candidate, or one whose candidate hits a dirty entry, is such a
 cycle.
+
+A switch of words with every entry dirty. Let all 8 entries be dirty, both
+slots hold updates of words U and V, and let every candidate from cycle t on
+miss the cache, so that each cycle outside the turns makes a decision read.
+The wait count reaches 7 by cycle t + 7, a first turn. Say the turn pointer
+names entry 3. Entry 3 is written back and freed, and the candidate of that
+cycle is decided with 2. The cycle after is a second turn, which reads U.
+U arrives in the next cycle, is placed in entry 3 with its update applied,
+and entry 3 is dirty again. Eight cycles later the next first turn writes
+back entry 4 and the second turn reads V. Every 8 cycles one more entry is
+written back and one more waiting word is placed, and updates of other
+uncached words take the freed slots or are dropped and counted.
 
 The probe path. A candidate that fails the threshold, with ``PF_ENABLE`` at 1
 and ``PROBE`` not 0, advances the probe count, and the 2^m-th of them passes
@@ -872,7 +905,7 @@ was idle in 3 of the 1,200 cycles of the window (cycles 32, 33 and 104). They
 fall in the first rounds, where victims are claimed only as the fills held
 back before the window free their entries, so no victim waits for the bank
 when the copies stop. No later cycle of the port is idle. The filter run's training loss is listed
-as open (section 6.5).
+as open (section 6.6).
 
 
 Clocks, Resets and Modes
