@@ -50,7 +50,10 @@ foreach macro {fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
 # it is left out of both designs.
 set library_words {}
 foreach library $libraries { lappend library_words --lib $library }
-set sources [lsort [glob [file join $repository rtl *.sv]]]
+# The ECO proves its netlist against its patched copy of the RTL
+set rtl_dir [file join $repository rtl]
+if {[info exists env(EQUIV_RTL_DIR)] && $env(EQUIV_RTL_DIR) ne ""} { set rtl_dir [file normalize $env(EQUIV_RTL_DIR)] }
+set sources [lsort [glob [file join $rtl_dir *.sv]]]
 set parameter_words {}
 if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
     set parameter_words [list -G OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)]

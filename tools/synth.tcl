@@ -76,7 +76,10 @@ if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
     read_rtl -parameter OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)
     puts "synth: OPT_ENTRIES $env(SYNTH_OPT_ENTRIES)"
 }
-read_rtl -top tours_ipb -ignore_assertions [lsort [glob [file join $repository rtl *.sv]]]
+# The ECO synthesizes its patched copy of the RTL from another folder
+set rtl_dir [file join $repository rtl]
+if {[info exists env(SYNTH_RTL_DIR)] && $env(SYNTH_RTL_DIR) ne ""} { set rtl_dir [file normalize $env(SYNTH_RTL_DIR)] }
+read_rtl -top tours_ipb -ignore_assertions [lsort [glob [file join $rtl_dir *.sv]]]
 read_sdc -read_dir /opt/signoff [file join $repository constraints func.sdc]
 
 # Clock gates, the cell u_icg of every ipb_clock_gate, stay as instantiated,

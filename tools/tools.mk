@@ -86,3 +86,29 @@ sim-bench-probes:
 # ------------------------------------------------------------------------------
 # Sourced by the layout's repair steps ahead of their hold repair
 export REPAIR_HOLD_TCL = $(abspath tools/repair_hold.tcl)
+
+# ------------------------------------------------------------------------------
+# Functional ECO: synthesis and equivalence of the patched copy
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL is the reference that sign-off's equivalence
+# check pairs the ECO's netlist with. It builds nothing of the layout.
+ECO_SYNTH_DIR     = build/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/tours_ipb.synth.v
+
+.PHONY: eco-synth eco-equivalence
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(eval $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc $(filter %rtl.patch,$(ECO_PATCHES)) $(sort $(wildcard rtl/*.sv))))
+
+$(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.sha $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef | eco-src
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(ECO_SYNTH_DIR) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/reports/classes.txt
+
+# The ECO's routed netlist against the patched RTL, with the registers paired
+# by the patched copy's synthesis
+eco-equivalence: $(ECO_SYNTH_NETLIST) eco-src
+	EQUIV_RTL_DIR=$(ECO_SRC)/rtl $(TCLSH) tools/eqcheck.tcl $(ECO_PNR_WORK)/6_final.v $(ECO_SYNTH_DIR)/stages build/eco/eqcheck
