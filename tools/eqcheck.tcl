@@ -106,6 +106,10 @@ foreach {match master} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)
 # ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
+set constants {{scan_en: 0}}
+if {[info exists env(EQCHECK_SCAN_MODE_LOW)] && $env(EQCHECK_SCAN_MODE_LOW)} {
+    set constants {{scan_en: 0, scan_mode: 0}}
+}
 set hints {[]}
 if {$stages ne ""} {
     file copy [real_path $stages] [file join $work in stages]
@@ -115,6 +119,7 @@ set quoted [lmap library $libraries {string cat ' $library '}]
 set channel [open [file join $repository tools eqcheck.yaml] r]
 set job [string map [list \
     LIBERTY_FILES "\[[join $quoted {, }]\]" \
+    CONSTANTS $constants \
     GOLDEN_X $golden_x \
     HINTS $hints \
     IGNORED_CELLS "\[[join [lmap master $physical {string cat ' $master '}] {, }]\]" \

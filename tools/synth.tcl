@@ -76,7 +76,7 @@ if {[info exists env(SYNTH_OPT_ENTRIES)] && $env(SYNTH_OPT_ENTRIES) ne ""} {
     read_rtl -parameter OPT_ENTRIES=$env(SYNTH_OPT_ENTRIES)
     puts "synth: OPT_ENTRIES $env(SYNTH_OPT_ENTRIES)"
 }
-# The ECO synthesizes its patched copy of the RTL from another folder
+# Another source folder: the ECO's patched copy of the RTL, or a mutant's
 set rtl_dir [file join $repository rtl]
 if {[info exists env(SYNTH_RTL_DIR)] && $env(SYNTH_RTL_DIR) ne ""} { set rtl_dir [file normalize $env(SYNTH_RTL_DIR)] }
 read_rtl -top tours_ipb -ignore_assertions [lsort [glob [file join $rtl_dir *.sv]]]

@@ -112,3 +112,18 @@ $(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.sha $(PLATFORM_OUT)/lef/asap7_tech_
 # by the patched copy's synthesis
 eco-equivalence: $(ECO_SYNTH_NETLIST) eco-src
 	EQUIV_RTL_DIR=$(ECO_SRC)/rtl $(TCLSH) tools/eqcheck.tcl $(ECO_PNR_WORK)/6_final.v $(ECO_SYNTH_DIR)/stages build/eco/eqcheck
+
+# ------------------------------------------------------------------------------
+# Proofs of mutant survivors
+# ------------------------------------------------------------------------------
+# Each listed mutant, a patch of a copy of the RTL, is synthesized and proved
+# equal to the RTL with scan_en and scan_mode low, and only exit 0 passes. The
+# visible mutant must end as not equal, so that a broken proof cannot pass.
+MUTANT_PROOFS  ?= tests/cases/mutant_0_unused_ways.patch tests/cases/mutant_11_index_gate_test.patch
+MUTANT_VISIBLE  = tests/cases/mutant_visible_unused_ways.patch
+MUTANT_OUT     ?= build/mutants
+
+.PHONY: mutant-proofs
+mutant-proofs: $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef
+	tools/prove_mutants.sh --out $(MUTANT_OUT) $(MUTANT_PROOFS)
+	tools/prove_mutants.sh --out $(MUTANT_OUT)/visible --expect 1 $(MUTANT_VISIBLE)
