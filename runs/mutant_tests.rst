@@ -14,8 +14,9 @@ and 19 of 20 in control logic. Five survived, and cases K2 and K3 of the
 review of the cascade rules had no directed test. The testbench now has a
 directed case for each review case and for survivor 22, the one survivor
 that changes an output in functional mode. The other four are argued below
-from the RTL. The RTL is unchanged, and every failing copy named here was a
-scratch copy outside the checkout.
+from the RTL, and survivors 0 and 11 are now also proved equal to the RTL
+in functional mode (section 4). The RTL is unchanged, and every failing copy
+named here was a scratch copy outside the checkout.
 
 Review Cases K2 and K3
 ======================
@@ -114,7 +115,8 @@ Survivors That Change No Output
 
 The four mutants below change no output in functional mode, in which
 ``scan_en`` and ``scan_mode`` are 0 (assumption 6 of "Tours-IPB Ports and
-Registers"). They are argued from the RTL and were not proved.
+Registers"). They are argued from the RTL here, and section 4 gives the
+proofs that were tried.
 
 Survivor 0 sets bit 2 of ``~set_referenced`` in ``unused_ways`` of the tag
 array. The unused ways are the pool only when no way is bad, free or used. A
@@ -166,6 +168,97 @@ Survivors 0, 2 and 102 were also rebuilt by hand in copies of the RTL. With
 every transfer logged (``+log_transfers``), the twelve runs printed the same
 161,594 lines on each copy as on the RTL.
 
+Proofs of the Survivors
+=======================
+
+Each survivor is written as a patch of a copy of the RTL in
+``tests/cases/mutant_NUMBER_*.patch``, with the place and change that
+sign-off's ``mutants/mutants.csv`` gives for it. ``make mutant-proofs``
+applies each listed patch to a copy of ``rtl/``, synthesizes the copy with
+the project's synthesis script, and proves the mutant's netlist against the
+original RTL with ``scan_en`` and ``scan_mode`` held at 0 and both clocks
+listed. Only a proof that ends with exit 0 passes, and the target fails on
+any other result. It then runs ``mutant_visible_unused_ways.patch``, in which
+bit 2 of the same term as survivor 0 is stuck at 0, and requires the check
+to find a difference, so that a broken set-up cannot pass. The patches of
+survivors 2 and 102 are kept beside the others and are not in the target's
+list, since neither was proved. Either can be tried again with
+``make mutant-proofs MUTANT_PROOFS=tests/cases/mutant_2_counter_gate.patch``.
+
+The draw was first repeated with ``signoff run signoff/tours_ipb.toml --only
+mutants --out build/signoff/mutants -j 4`` on ``8573bb8``, which took 9 min
+45 s. It gave the same four survivors, in the same places, and set aside 20
+mutants by its rule for RAM pins and scan mode.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 583 s
+           note: survivor 0 (all): rtl/ipb_tag_array.sv:356: bit 2 of '~set_referenced' stuck at 1, ...
+           note: survivor 2 (all): rtl/ipb_counters.sv:41: u_core.u_invalidate.u_port.rst stuck at 1 in 'rst | (step != 2'd0)', in the logic of u_core.u_counters.g_counter[4].g_count.u_gate.enable
+           note: survivor 11 (all): rtl/ipb_clock_gate.sv:13: ... stuck at 0 at pin SE of u_core.u_tag.g_index[92].u_gate.u_icg
+           note: survivor 102 (control): rtl/ipb_core.sv:255: 'assign root_enable = rst' stuck at 1, in the logic of u_core.root_enable
+
+The results of the proofs are given in the table below. The times include
+synthesis of the copy (about 20 s) and were taken with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Survivor
+     - Patch
+     - Time
+     - Result
+   * - 0
+     - ``mutant_0_unused_ways``
+     - 45 s
+     - Proved, exit 0.
+   * - 2
+     - ``mutant_2_counter_gate``
+     - 886 s
+     - No answer, exit 2. Still listed.
+   * - 11
+     - ``mutant_11_index_gate_test``
+     - 50 s
+     - Proved, exit 0.
+   * - 102
+     - ``mutant_102_root_gate``
+     - 197 s
+     - Not equal at a macro clock pin, exit 1. Still listed.
+   * - none
+     - ``mutant_visible_unused_ways``
+     - 179 s
+     - Not equal, exit 1, as required.
+
+The whole target took 4 min 34 s. The visible mutant differed first at the
+write enable of the tag macro of way 2.
+
+Both proofs let the mutant start in any state and pair no registers one to
+one, and each ended with a certificate that the check's own checker
+accepted. The reference RTL holds one constant x, so an x of the
+RTL may take any value, as in the project's own proof of the synthesized
+netlist. Glitches on the clocks are not looked for, and the nine macros are
+compared at their pins.
+
+Survivor 2 ended without an answer when its search budget ran out, at 853 s
+of a 1200 s budget. The check named the input of counter 4's clock gate as
+the one point that differs and found no run in which the designs part. A
+second attempt that reads every clock gate as an enable of the registers
+behind it ended the same way after 840 s. The argument of section 3, that
+the gate adds edges only while the step is 0, is therefore still unproved,
+and the mutant stays listed. No test can catch it, because every added edge
+loads the count already held.
+
+Survivor 102 clocks every register and macro behind the root gate in every
+cycle. The check compares the macros at their pins, and the filter macro's
+clock pin (``u_core.u_filter.u_ram.u_ram.clk``) differs in any cycle in
+which the real enable is low, so it reported a difference there. That pin is
+not an output of the block, and the result says nothing about the outputs.
+A proof at the block's outputs would need the macros' own models in both
+designs, which the check does not take in place of their pins. The mutant
+stays listed, argued as in section 3. No directed test was added, because
+no functional output is known to change.
+
 Sign-Off's Function Checks
 ==========================
 
@@ -215,8 +308,10 @@ The RTL is that of ``0c8dca2`` in both, so the draw is the same.
 Not Checked
 ===========
 
-The four survivors of section 3 are argued, not proved. Sign-off's proofs
-of them gave no answer within their time limit, and no other proof was made.
+Survivors 2 and 102 of section 3 are argued, not proved. Sign-off's own
+proofs of the four survivors gave no answer within their time limit, and
+the proofs of section 4 proved only survivors 0 and 11. The testbench was
+not changed for the survivors, and it was not run again here.
 ``make bench-entries`` passed at 24 entries. At 16 and 32 the three new cases
 pass, and the filter run fails only in its cancel sweep, at offset -5 (passed
 from 0 and failed from 3), as before. Each trial of the sweep sets one counter
