@@ -1,8 +1,7 @@
-diff --git a/model/ipb_model_pkg.sv b/model/ipb_model_pkg.sv
-index bb8515a..3984bd6 100644
+diff -ruN a/model/ipb_model_pkg.sv b/model/ipb_model_pkg.sv
 --- a/model/ipb_model_pkg.sv
 +++ b/model/ipb_model_pkg.sv
-@@ -53,6 +53,7 @@ package ipb_model_pkg;
+@@ -53,6 +53,7 @@
    localparam int CNT_DATA_PARITY     = 17;
    localparam int CNT_TAG_PARITY      = 18;
    localparam int CNT_LINE_INVALID    = 19;
@@ -10,7 +9,7 @@ index bb8515a..3984bd6 100644
    localparam int CNT_CAND_PASSED     = 21;
  
    // --------------------------------------------------------------------------
-@@ -307,6 +308,7 @@ package ipb_model_pkg;
+@@ -307,6 +308,7 @@
      ipb_candidate lookup_kills [$];
      ipb_update    updates [int][$];
      string        filter_doubts [$];
@@ -18,7 +17,7 @@ index bb8515a..3984bd6 100644
  
      // Lookups, responses and promotions
      ipb_lookup    lookups [$];
-@@ -353,6 +355,7 @@ package ipb_model_pkg;
+@@ -353,6 +355,7 @@
      int unsigned  down_count;
      int unsigned  down_doubt;
      int unsigned  probes_min;
@@ -26,7 +25,7 @@ index bb8515a..3984bd6 100644
      int unsigned  error_promotions;
  
      // Figures
-@@ -427,6 +430,7 @@ package ipb_model_pkg;
+@@ -427,6 +430,7 @@
        lookup_kills.delete();
        updates.delete();
        filter_doubts.delete();
@@ -34,7 +33,7 @@ index bb8515a..3984bd6 100644
        lookups.delete();
        promotions.delete();
        early_cascades.delete();
-@@ -449,6 +453,7 @@ package ipb_model_pkg;
+@@ -449,6 +453,7 @@
        down_count       = 0;
        down_doubt       = 0;
        probes_min       = 0;
@@ -42,7 +41,7 @@ index bb8515a..3984bd6 100644
        error_promotions = 0;
      endfunction
  
-@@ -725,12 +730,23 @@ package ipb_model_pkg;
+@@ -725,12 +730,23 @@
        if (high >= threshold_min) begin
          return;
        end
@@ -67,7 +66,7 @@ index bb8515a..3984bd6 100644
        filter_doubts.push_back($sformatf("cycle %0d: prefetch of %h with counter %0d below threshold %0d and probes off",
                                          cycle, source.line, high, threshold_min));
      endfunction
-@@ -1760,6 +1776,8 @@ package ipb_model_pkg;
+@@ -1760,6 +1776,8 @@
      // Counters read over APB once the block has been idle
      function void check_counters(longint cycle, int unsigned value [COUNTERS]);
        int unsigned dropped;
@@ -76,7 +75,7 @@ index bb8515a..3984bd6 100644
  
        check_exact(cycle, value, CNT_CAND_ACCEPTED,   "candidates accepted");
        check_exact(cycle, value, CNT_PREFETCHES,      "prefetch requests");
-@@ -1821,16 +1839,41 @@ package ipb_model_pkg;
+@@ -1821,16 +1839,41 @@
        if (value[CNT_TRAIN_DROPPED] > value[CNT_TRAIN_UP] + value[CNT_TRAIN_DOWN]) begin
          mismatch(cycle, "more training updates dropped than generated");
        end
@@ -121,11 +120,10 @@ index bb8515a..3984bd6 100644
          end
        end
  
-diff --git a/tb/tours_ipb_tb.sv b/tb/tours_ipb_tb.sv
-index 9a62a70..db3adbb 100644
+diff -ruN a/tb/tours_ipb_tb.sv b/tb/tours_ipb_tb.sv
 --- a/tb/tours_ipb_tb.sv
 +++ b/tb/tours_ipb_tb.sv
-@@ -1125,6 +1125,188 @@ module tours_ipb_tb;
+@@ -1125,6 +1125,192 @@
        end
      end
    end
@@ -135,10 +133,11 @@ index 9a62a70..db3adbb 100644
 +  // --------------------------------------------------------------------------
 +
 +  // The wait count and the turn pointer are kept here from the dirty bits
-+  // and the slots. A count of 7 makes a first turn even when training no
-+  // longer waits in that cycle. Every entry that falls invalid must be the
-+  // one at the turn pointer in a first turn. A first turn that leaves that
-+  // entry valid defers the updates held across it by 8 cycles.
++  // and the slots. A count of 7 makes a first turn, also in a cycle in which
++  // training no longer waits.
++  // Every entry that falls invalid must be the one at the turn pointer in a
++  // first turn that found a slot holding an update. Such a first turn that
++  // leaves that entry valid defers the updates held across it by 8 cycles.
 +  localparam int DIRTY_WAIT_MAX  = 63;
 +  localparam int UPDATE_WAIT_MAX = 17;
 +  localparam int TURN_WAIT       = 7;
@@ -157,6 +156,7 @@ index 9a62a70..db3adbb 100644
 +  int           turn_count;
 +  int           turn_pointer;
 +  bit           turn_first_before;
++  bit           turn_slot_before;
 +  int           turn_pointer_before;
 +  longint       turn_firsts;
 +  longint       turn_deferrals;
@@ -182,6 +182,7 @@ index 9a62a70..db3adbb 100644
 +    turn_count        = 0;
 +    turn_pointer      = 0;
 +    turn_first_before = 0;
++    turn_slot_before  = 0;
 +  endfunction
 +
 +  always @(posedge clk_l2) begin
@@ -209,13 +210,13 @@ index 9a62a70..db3adbb 100644
 +      for (int entry = 0; entry < 8; entry++) begin
 +        if (turn_valid_before[entry] && !valid[entry]) begin
 +          turn_frees++;
-+          if (!turn_first_before || entry != turn_pointer_before) begin
++          if (!turn_first_before || !turn_slot_before || entry != turn_pointer_before) begin
 +            turn_fail($sformatf("entry %0d freed outside a first turn at it (turn %0b, pointer %0d)",
 +                                entry, turn_first_before, turn_pointer_before));
 +          end
 +        end
 +      end
-+      if (turn_first_before && valid[turn_pointer_before]) begin
++      if (turn_first_before && turn_slot_before && valid[turn_pointer_before]) begin
 +        turn_deferrals++;
 +        foreach (turn_held[position]) begin
 +          turn_held[position].deferrals++;
@@ -289,6 +290,7 @@ index 9a62a70..db3adbb 100644
 +      waiting = (|dirty) || dut.u_core.u_filter.slot_valid !== 2'b00;
 +      first   = turn_count == TURN_WAIT;
 +      turn_first_before   = first;
++      turn_slot_before    = dut.u_core.u_filter.slot_valid !== 2'b00;
 +      turn_pointer_before = turn_pointer;
 +      if (first) begin
 +        turn_firsts++;
@@ -314,7 +316,7 @@ index 9a62a70..db3adbb 100644
  `endif
  
    // ==========================================================================
-@@ -1510,7 +1692,8 @@ module tours_ipb_tb;
+@@ -1510,7 +1696,8 @@
  
    // Filter words B1 to B4 and C0 to CF with one counter each, D0 to D7 and
    // E0 to E7 with all their counters, 90 to 97, 30 to 33, 40 to 4C, A7 and
@@ -324,7 +326,7 @@ index 9a62a70..db3adbb 100644
    localparam bit [47:0] PC_WORD_A      = 48'h0000_0000_0b10;
    localparam bit [47:0] PC_WORD_B      = 48'h0000_0000_0b25;
    localparam bit [47:0] PC_WORD_C      = 48'h0000_0000_0b3a;
-@@ -1522,8 +1705,11 @@ module tours_ipb_tb;
+@@ -1522,8 +1709,11 @@
    localparam bit [47:0] PC_CANCEL      = 48'h0000_0000_0f00;
    localparam bit [47:0] PC_FIRST_WORD  = 48'h0000_0000_0a70;
    localparam bit [47:0] PC_ROTATION    = 48'h0000_0000_0300;
@@ -336,7 +338,7 @@ index 9a62a70..db3adbb 100644
  
    // Waits up to `limit` cycles for a prefetch request of the line
    task automatic expect_prefetch(bit [39:0] line, longint since, int limit, string what);
-@@ -1554,7 +1740,8 @@ module tours_ipb_tb;
+@@ -1554,7 +1744,8 @@
  
    // Offers the lines again until each has left as a request. The allocation
    // queue holds four candidates and drops the rest while the table is full.
@@ -346,7 +348,7 @@ index 9a62a70..db3adbb 100644
      longint since;
      int     missing;
      since = cycle;
-@@ -1572,7 +1759,7 @@ module tours_ipb_tb;
+@@ -1572,7 +1763,7 @@
        if (missing == 0) begin
          return;
        end
@@ -355,7 +357,7 @@ index 9a62a70..db3adbb 100644
        while (outstanding_now >= OPT_ENTRIES && !fill_hold) begin
          wait_cycles(10);
        end
-@@ -1681,6 +1868,7 @@ module tours_ipb_tb;
+@@ -1681,6 +1872,7 @@
      longint window_start;
      longint window_cycles;
      int unsigned dropped;
@@ -363,7 +365,7 @@ index 9a62a70..db3adbb 100644
      bit [39:0]   lines [$];
  
      watchdog_cycles = 40000;
-@@ -1773,6 +1961,8 @@ module tours_ipb_tb;
+@@ -1773,6 +1965,8 @@
      $display("FIGURE lookup_hit_cycles %0d", hit_latency_max);
      $display("FIGURE lookup_promote_cycles %0d", promote_latency_max);
      $display("FIGURE training_dropped %0d", dropped);
@@ -372,7 +374,7 @@ index 9a62a70..db3adbb 100644
      $display("workload: burst %0d fills and %0d promotions in %0d cycles, %0d lookups, dmd_ready low %0d, fill_ready low %0d",
               burst_fill, burst_prom, burst_cycles, burst_lookups, burst_dmd_low, burst_fill_low);
      if (measure_cand_accepted != measure_cand_cycles) begin
-@@ -3463,6 +3653,7 @@ module tours_ipb_tb;
+@@ -3463,6 +3657,7 @@
  
      quiet();
      read_idle(opening);
@@ -380,7 +382,7 @@ index 9a62a70..db3adbb 100644
      stream_pcs.delete();
      for (int count = 0; count < 256; count++) begin
        stream_pcs.push_back({12'h5a5, 12'h000, 12'h5a5, 8'(count * 97), 4'(count * 5)});
-@@ -3490,10 +3681,12 @@ module tours_ipb_tb;
+@@ -3490,10 +3685,12 @@
      auto_demand_percent = 0;
      quiet();
      read_idle(closing);
@@ -393,7 +395,7 @@ index 9a62a70..db3adbb 100644
  `ifdef BENCH_PROBES
      $display("probe: %0d filter reads and %0d writes in %0d cycles", probe_filter_reads,
               probe_filter_writes, offered);
-@@ -3617,7 +3810,7 @@ module tours_ipb_tb;
+@@ -3617,7 +3814,7 @@
    // eight words are placed, so no update is dropped in the last 1,000
    // cycles. A gap of one or two cycles between the phases starts the change.
    // Without it the change still ends, because some entry is clean at the
@@ -402,7 +404,7 @@ index 9a62a70..db3adbb 100644
    task automatic change_of_words(bit gap);
      int unsigned dropped_opening;
      int unsigned dropped_early;
-@@ -3866,12 +4059,172 @@ module tours_ipb_tb;
+@@ -3866,12 +4063,172 @@
      set_config(ADDR_PROBE, RESET_PROBE);
    endtask
  
@@ -575,7 +577,7 @@ index 9a62a70..db3adbb 100644
      int unsigned passed_before;
      int unsigned probes;
      int unsigned up;
-@@ -3992,17 +4345,28 @@ module tours_ipb_tb;
+@@ -3992,17 +4349,28 @@
      end
      prefetch_each(lines, pcs, "filter index set-up");
      quiet();
@@ -610,7 +612,7 @@ index 9a62a70..db3adbb 100644
  
      // One PC_WORD_A candidate in every seventeen, the rest on sixteen other
      // words, all below the threshold at 2. The sixteen words take the port in
-@@ -4154,6 +4518,12 @@ module tours_ipb_tb;
+@@ -4154,6 +4522,12 @@
  
      phase("write-back of the last entry in the rotation");
      write_back_last_in_rotation();
