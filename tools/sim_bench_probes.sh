@@ -6,11 +6,13 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 out="$root/build/checks/bench_probes"
+src="$root"
 
 while [ $# -gt 0 ]; do
     case "$1" in
         --out) out="$(realpath -m "$2")"; shift 2 ;;
-        *) echo "usage: sim_bench_probes.sh [--out DIR]" >&2; exit 1 ;;
+        --src) src="$(realpath "$2")"; shift 2 ;;
+        *) echo "usage: sim_bench_probes.sh [--src DIR] [--out DIR]" >&2; exit 1 ;;
     esac
 done
 
@@ -19,9 +21,9 @@ mkdir -p "$out"
 
 # RTL and testbench, with BENCH_PROBES defined
 files="$out/files.f"
-ls "$root"/rtl/*.sv "$root"/tb/cells/*.sv "$root"/macros/*.sv >"$files"
-echo "$root/model/ipb_model_pkg.sv" >>"$files"
-echo "$root/tb/tours_ipb_tb.sv" >>"$files"
+ls "$src"/rtl/*.sv "$src"/tb/cells/*.sv "$root"/macros/*.sv >"$files"
+echo "$src/model/ipb_model_pkg.sv" >>"$files"
+echo "$src/tb/tours_ipb_tb.sv" >>"$files"
 
 # Runs whose alignments or waits the probes confirm
 status=0
@@ -40,6 +42,6 @@ for test in races reset_l2 inclusion filter; do
     else
         echo "PASS bench_probes $test"
     fi
-    grep -E '^probe:' "$log" || true
+    grep -E '^(probe:|FIGURE)' "$log" | grep -E '^probe:|wait' || true
 done
 exit $status

@@ -68,7 +68,7 @@ check-tools:
 SIM_NETLIST ?=
 SIM_OUT     ?= build/checks
 
-.PHONY: sim-four-state sim-scan-shift sim-activity sim-bench-probes
+.PHONY: sim-four-state sim-scan-shift sim-activity sim-bench-probes eco-bench-probes
 sim-four-state:
 	tools/sim_four_state.sh $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST)) --out $(SIM_OUT)/four_state$(if $(SIM_NETLIST),_netlist)
 
@@ -80,6 +80,11 @@ sim-activity:
 
 sim-bench-probes:
 	tools/sim_bench_probes.sh --out $(SIM_OUT)/bench_probes
+
+# The ECO's testbench with probes, on its patched copy: the waits of dirty
+# entries and held updates are checked in every cycle and reported
+eco-bench-probes: eco-src
+	tools/sim_bench_probes.sh --src $(ECO_SRC) --out build/eco/checks/bench_probes
 
 # ------------------------------------------------------------------------------
 # Layout hooks
