@@ -40,6 +40,12 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
         lappend options -display_option [list "Layers/[$layer getName]" [expr {[$layer getName] eq "M7"}]]
     }
     lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+} elseif {[info exists ::env(PICTURE_MARK)]} {
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        lappend options -display_option [list "Layers/[$layer getName]" [expr {[$layer getName] eq "M7"}]]
+    }
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 } elseif {![info exists ::env(PICTURE_LAYERS)]} {
     lappend options -display_option [list "Heat Maps/Placement Density" true]
 } else {
@@ -47,6 +53,32 @@ if {[info exists ::env(PICTURE_MARKERS)]} {
         if {[$layer getType] ne "ROUTING" && [$layer getType] ne "CUT"} continue
         set shown [expr {[$layer getName] in $::env(PICTURE_LAYERS)}]
         lappend options -display_option [list "Layers/[$layer getName]" $shown]
+    }
+}
+# Cells named in a list, one name first on each line, are drawn as M7
+# obstructions 1 um wider on each side, like the congestion boxes above
+if {[info exists ::env(PICTURE_MARK)]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set channel [open $::env(PICTURE_MARK)]
+    set marked 0
+    while {[gets $channel line] >= 0} {
+        set name [lindex [split $line] 0]
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: no cell $name"
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $layer \
+            [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+            [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]
+        incr marked
+    }
+    close $channel
+    if {$marked == 0} {
+        error "picture: no cell to mark in $::env(PICTURE_MARK)"
     }
 }
 if {[info exists ::env(PICTURE_AREA)]} {
