@@ -575,3 +575,121 @@ the RTL before it.
        nor placed in that cycle and both slots are taken. Port access 4
        reads the word of the oldest slot whose word does not arrive.
      - ``+test=filter`` ("updates dropped while decisions fill the port")
+
+Training turns (release 1.2)
+============================
+
+The training turns of release 1.2, made as a functional ECO, changed the
+filter's port schedule, so the changed Filter Scheme had the same review
+before the patch was written. The reviewer worked the cases by hand against
+the specification and the release RTL, and ran a small model of the
+specification's rules, which is not the RTL, with random update traffic of
+its own. The table below gives its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A first turn whose entry takes an update in the turn cycle is not
+       freed, and if no other entry is free the oldest held update waits
+       for the next first turn. Nothing limits how often this happens. In
+       the model a down update waited 22 cycles, and the interface gave 17
+       with no exception.
+     - high
+     - None in the design. A hard bound needs a register of about 40 flops
+       that holds the word read for the slot until a third turn writes it,
+       or a write pointer apart from the rotation pointer, more logic than
+       the ECO adds. Both documents state 17 cycles plus 8 for each
+       deferring turn, and the deferral is listed as open
+       (``filter_update_wait_deferred``).
+     - probe build of ``+test=filter`` (``filter_update_wait_max``, deferring
+       turns counted)
+   * - T2
+     - Both bounds counted from the first cycle in which training waits, so
+       an entry made dirty 100 cycles into a long wait could exceed "63".
+     - medium
+     - Each bound counts from the cycle in which its entry became dirty or
+       its update entered a slot.
+     - probe build of ``+test=filter``, which measures each wait from its
+       own start
+   * - T3
+     - A first turn freed the entry at the turn pointer even with no update
+       waiting, so with 8 workload words it evicted a word, and a later
+       candidate on it was decided with 2.
+     - medium
+     - A first turn frees its entry only while a slot holds an update.
+     - ``+test=workload`` (``workload_decided_without_counter`` 0, no update
+       lost)
+   * - T4
+     - "When it reaches 7" could make a first turn in a cycle in which
+       training no longer waits.
+     - medium
+     - The specification takes the first reading: a cycle in which the
+       count stands at 7 is a first turn, also when training no longer
+       waits. Gating the turn with the wait missed setup by 110 ps at SS
+       on the ECO's layout, since the clean bits then run through the
+       turn into the macro's write data. Such a turn writes and reads
+       nothing and frees no entry, and costs a missing candidate its
+       counter.
+     - ``+test=filter``, probe build
+   * - T5
+     - A second turn after a first turn that read the only waiting word has
+       nothing to do, but still takes a missing candidate's counter.
+     - low
+     - A second turn follows only when an update is left waiting: slot 1
+       holds one, or slot 0 does while the first turn writes back.
+     - ``+test=filter`` (``filter_decided_without_counter_per_kcycle``)
+   * - T6
+     - The reset of the turn state was not given, and the turn pointer
+       would otherwise stay unknown.
+     - medium
+     - A clk_l2 reset clears the wait count and the second-turn bit and sets
+       the turn pointer to entry 0, as the RTL patch does.
+     - four-state simulation of the ECO's netlist, ``+test=reset_l2``
+   * - T7
+     - The port budget referred to a table that had been deleted, and the
+       new figures had no name.
+     - medium
+     - The budget table is back with the ECO's figures, and section 7.3
+       names them.
+     - ``+test=filter``, ``+test=workload``
+   * - T8
+     - The ports document gave no outcome for a candidate that meets a
+       training turn.
+     - medium
+     - A row in "Requests that meet": decided with its counter or with 2,
+       counted by count 20, which never exceeds count 0.
+     - ``+test=filter`` (counts 1, 20 and 21)
+   * - T9
+     - "Training loss" said that the loss stops growing after a switch of
+       words with every entry dirty. It grows at the update rate less one
+       update in 8 cycles until the updates follow the candidates.
+     - low
+     - The text gives that rate and what ends the state.
+     - ``+test=filter`` (``filter_switch_lost_late``)
+   * - T10
+     - The wait count does not clear while the block's root clock gate is
+       closed, so after an idle time the first turn can come early.
+     - low
+     - None. An early turn only shortens the waits, and the text says so.
+     - none
+   * - T11
+     - A worked case said that a hitting candidate's free cycle writes an
+       entry back, which no longer holds in a turn.
+     - low
+     - The case now says "outside a turn".
+     - none
+
+The reviewer's other cases passed: the sums behind 63 and 17 and the flop
+count, the port share, slot 0 served by the second cycle after a first turn,
+no counter value lost by freeing, the invariants between slots and entries,
+an up and a down that cancel on the freed word, a hit or an arrival in a
+turn, the spread rate of about 2 decisions in 8 with the value 2, the
+initialization sweep, a clk_l2 reset and a pclk reset alone in mid-stream,
+probes and thresholds at a turn, and the counters' relations.

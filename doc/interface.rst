@@ -486,7 +486,8 @@ candidate is decided by the filter. An accepted candidate passes the stages
 below in order and is dropped at the first one that rejects it.
 
 1. Filter. The candidate's filter counter is read in the cycle after its
-   transfer and compared in the cycle after that. It passes when
+   transfer and compared in the cycle after that, or the value 2 is taken
+   in its place in a training turn (below). It passes when
    ``PF_ENABLE`` = 1 and the counter is at least ``THRESHOLD``, or when it
    passes as a probe. Otherwise it is dropped as filtered. A candidate that
    passes is counted as passed.
@@ -548,9 +549,11 @@ While training waits, the filter takes a training turn in at least one cycle
 in 8, and in the cycle after it when updates wait. A candidate whose cycle 1
 is a turn and whose filter word is not in the cache or arriving is decided as
 if its counter were 2, and is counted (counter 20). With the reset value of
-``THRESHOLD`` it passes. A dirty cache word is written back within 63 cycles,
-and a held update is applied within 17 cycles of the cycle from which
-training waits, as the specification's Filter Scheme section derives.
+``THRESHOLD`` it passes. A dirty cache word is written back within 63 cycles
+of becoming dirty. A held update is applied within 17 cycles of entering a
+slot, deferred by 8 cycles for each turn in which an update lands on the
+entry that the turn frees, as the specification's Filter Scheme section
+derives.
 
 A probe gives a counter that is below the threshold a way back up. When
 ``PF_ENABLE`` = 1 and ``PROBE`` is not 0, the candidates that fail the threshold
@@ -863,6 +866,12 @@ must accept both and check that the counters agree with the one taken.
      - The decision includes the update if it was triggered before the
        candidate's transfer and not dropped, and may include it otherwise
        (section 4.1). Decisions never wait for training.
+   * - A candidate against a training turn
+     - The candidate is decided with its counter, or with the value 2 when
+       its filter word is neither cached nor arriving. Either is allowed at
+       the ports, count 20 counts the second, and count 20 never exceeds
+       count 0 (section 4.1). The candidate is accepted and decided in
+       either case.
    * - Parity error on a promotion
      - ``prom_err`` = 1, no cascade of that line, no credit spent, the line is
        invalidated and counted. Training up still counts if it was the line's

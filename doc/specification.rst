@@ -525,10 +525,10 @@ The cache and the slots follow the rules below.
    wait for the next read of the word.
 5. A dirty entry is never replaced. It becomes clean when it is written back,
    unless an update changes it in the cycle of the write.
-6. A first turn frees the entry at the turn pointer. The entry is invalid
-   from the next cycle, unless an update changes it or a word is placed in
-   it in the turn cycle. A dirty entry is written back in that cycle before
-   it is freed.
+6. A first turn while a slot holds an update frees the entry at the turn
+   pointer. The entry is invalid from the next cycle, unless an update
+   changes it or a word is placed in it in the turn cycle. A dirty entry is
+   written back in that cycle before it is freed.
 
 A word held in a slot never has an entry, and an entry's word is never held
 in a slot.
@@ -560,59 +560,109 @@ Training turns
 
 Training waits in a cycle when an entry is dirty or a slot holds an update.
 The wait count rises by one in each such cycle and clears in any other
-cycle. When it reaches 7 the cycle is a first turn, and the count clears.
-The cycle after a first turn is a second turn when a slot held an update in
-the first turn. The turn pointer moves to the next entry at every first
-turn. ``TURN_WAIT``, 7, sets the wait, so a first turn falls in every 8
-cycles while training waits, and a second turn may follow it.
+cycle. A cycle in which the count stands at 7 (``TURN_WAIT``) is a first
+turn, also when training no longer waits in it, and the count clears in it.
+Such a turn has nothing to write back or read, and costs only a missing
+candidate its counter. Gating the turn with the wait itself put the clean
+bits ahead of the write-back choice on the path into the macro's write data,
+which missed setup by 110 ps at SS. The cycle after
+a first turn is a second turn when an update is left waiting: slot 1 holds
+one, or slot 0 holds one and the first turn writes back. The turn pointer
+moves to the next entry at every first turn. A clk_l2 reset clears the wait
+count and the second-turn bit and sets the turn pointer to entry 0.
 
-A first turn frees the entry at the turn pointer (rule 6). If the entry is
-dirty it is written back in that cycle, and otherwise the port reads the
-word of the oldest waiting update. A second turn reads the word of the
-oldest waiting update whose word does not arrive, and writes nothing back.
-The entry freed by the first turn is invalid when that word arrives, and no
-other word arrives with it, so the word is placed and its waiting updates
-are applied.
+A first turn writes back the entry at the turn pointer if it is dirty, and
+otherwise the port reads the word of the oldest waiting update. While a
+slot holds an update, the first turn also frees that entry (rule 6). A
+second turn reads the word of the oldest waiting update whose word does not
+arrive, and writes nothing back. The entry freed by the first turn is
+invalid when that word arrives, and no other word arrives with it, so the
+word is placed and its waiting updates are applied.
 
-The bounds below follow, for any candidate traffic. Cycle e is the first
-cycle in which an entry is dirty or an update is held in a slot.
+The bounds below hold for any candidate traffic. Each counts from the cycle
+in which the entry became dirty or the update entered a slot.
 
-* Port share. Training takes at least one port cycle in every 8 cycles in
-  which it waits. The first turn comes at the latest in cycle e + 7.
-* Dirty entry. The turn pointer visits every entry once in 8 first turns,
-  so a dirty entry is written back at the latest in the 8th first turn from
-  cycle e, in cycle e + 7 + 7 x 8 = e + 63, if no free cycle has written it
-  back before.
-* Waiting update. An update held in slot 0 at a first turn in cycle t is
-  applied in cycle t + 2 at the latest. Its word is read in the first turn
-  when the entry at the turn pointer is clean, and arrives in cycle t + 1,
-  or in the second turn, and arrives in cycle t + 2. An update held in slot
-  1 moves to slot 0 by then and is applied at the next first turn, in cycle
-  t + 10. An update held from cycle e is therefore applied by cycle
-  e + 7 + 10 = e + 17, unless it is applied earlier by a read of its word.
+* Port share. While training waits, a first turn falls in every 8 cycles,
+  so training takes at least one port cycle in 8.
+* Dirty entry. The next first turn comes within 7 cycles, and the turn
+  pointer visits every entry once in 8 first turns. A dirty entry is
+  therefore written back at the latest 7 + 7 x 8 = 63 cycles after it
+  became dirty, unless a free cycle has written it back before.
+* Waiting update. An update in slot 0 at a first turn in cycle t is applied
+  in cycle t + 2 at the latest. Its word is read in the first turn when the
+  entry at the turn pointer is clean, and arrives in cycle t + 1, or in the
+  second turn, and arrives in cycle t + 2. An update in slot 1 is read in
+  the second turn, or moves to slot 0 and is applied at the next first turn,
+  in cycle t + 10. An update is therefore applied at the latest 7 + 10 = 17
+  cycles after it entered a slot, unless a read of its word applies it
+  earlier.
 
-A first turn whose freed entry takes an update, or a placed word, in the
-turn cycle leaves the entry valid. The word read for the oldest slot is then
-placed only if another entry is free, and otherwise the update waits for the
-next first turn, 8 cycles later. Each such turn defers the bound on a
-waiting update by 8 cycles. The update that kept the entry is itself kept.
-The testbench checks both bounds in every cycle, and reports the longest
-waits it measured (section 6.6).
+The bound on a waiting update has one exception. A first turn whose entry
+takes an update, or a placed word, in the turn cycle leaves the entry valid.
+The word read for the oldest slot is then placed only if another entry is
+free, and otherwise the update waits for the next first turn, 8 cycles
+later. The update that kept the entry is itself kept. Nothing limits how
+many first turns in a row meet this, so the 17 cycles are deferred by 8 for
+each such turn. A hard bound needs a register that holds the word read for
+the slot until a later turn writes it (about 40 flops), which the ECO does
+not add. The deferral is listed as an open item
+(``filter_update_wait_deferred``).
 
-A turn costs decisions their counters. With trigger PCs spread over all
-words, nearly every candidate misses the cache, so about 2 candidates in 8
+The testbench, built with its design probes, checks in every cycle that no
+dirty entry waits more than 63 cycles and no held update more than 17
+cycles plus 8 for each deferring turn, and reports the longest waits
+(section 7.3). In the filter run 73 of 1,114 first turns deferred held
+updates, the longest dirty time was 63 cycles and the longest held update
+17 cycles.
+
+A turn costs a missing candidate its counter. With trigger PCs spread over
+all words nearly every candidate misses the cache, so about 2 candidates in 8
 are decided with the value 2 while training waits. With trigger PCs on at
-most 8 words every candidate finds its word in the cache, and no turn takes
-a counter. The figures of both runs are in section 6.6.
+most 8 words, every candidate finds its word in the cache, and a first turn
+frees no entry while no update waits in a slot, so no turn takes a counter.
+The wait count is not cleared while the block's root clock gate is closed,
+so after an idle time the first turn can come early. That only shortens the
+waits.
 
 Port budget
 -----------
 
 Training needs one write for every dirty entry written back, and one read for
 every update whose word no decision brings in. Decision reads take every
-cycle that is not free, and turns give training at least 1 cycle in 8, and 2
-in 8 while updates wait. The table below gives the two bounding cases,
-measured by the workload and filter runs (section 6.6).
+cycle that is not free, and the turns give training at least 1 cycle in 8,
+and 2 in 8 while updates wait. The table below gives the two bounding cases,
+measured by the workload and filter runs of the ECO's testbench on the
+patched RTL (section 7.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Trigger PCs
+     - Free cycles and turns per 1,000 cycles
+     - Decided with 2 per 1,000 cycles
+     - Updates per 1,000 cycles
+     - Updates lost per 1,000 cycles
+   * - at most 8 words, each placed (``workload``)
+     - 1,000
+     - 0
+     - 358
+     - 0
+   * - all 256 words, a new word every cycle (``filter``)
+     - at least 250
+     - 235
+     - 368
+     - 225
+
+With at most 8 words, each word is placed at its first read unless every
+entry is dirty. A placed word is replaced only by another read, and none is
+made while every word hits, so no decision uses the port and every update
+lands in a cached entry. With the trigger PCs spread over all 256 words,
+each word returns once in 256 candidates, only dirty entries are ever hit,
+and the turns carry most of the training. Each pair of turns writes back
+one entry and places the word of the oldest waiting update with up to two
+updates applied, so about 2 updates in 8 cycles are kept by the turns, 250
+per 1,000 cycles, against about 370 generated.
 
 Training loss
 -------------
@@ -627,14 +677,20 @@ lost update is counted (counter 16).
 * With a candidate in every cycle and trigger PCs on more words than the
   cache holds, training is kept by updates that land in cached entries, by
   slot updates joined to words that are placed, by the free cycles and by
-  the turns. Each pair of turns places the word of the oldest waiting update
-  and applies up to 2 waiting updates.
+  the turns. The filter run loses 225 updates per 1,000 cycles,
+  against 337 in release 1.1.
 
 When all 8 entries are dirty and the candidates move to new words, each
 first turn writes back the entry at the turn pointer and frees it, and the
-second turn places the word of the oldest waiting update in it. The loss
-therefore stays within the rate that the turns serve, and no longer grows
-for as long as ``cand_valid`` stays high on missing words.
+second turn places the word of the oldest waiting update in it, dirty with
+that update applied. Every 8 cycles one waiting update is thus served and
+one dirty entry written back, and updates beyond that rate and the two
+slots are lost. The state ends when the updates follow the candidates to
+the new words, or when a first turn finds the slots empty, since its entry
+is then written back and left for the new words. In the filter run's switch
+to eight new words with every entry dirty, 5 updates were lost
+in the first 1,000 cycles and none in the next 1,000, against 377 in that
+window on release 1.1 (``filter_switch_lost_late``).
 
 A lost update leaves its counter at the older value, so the filter follows a
 PC's usefulness more slowly, but no decision waits for it. The loss of the
@@ -656,8 +712,8 @@ Training against a decision on one word. Let word W hold counter c at 2 with
 
 * W cached. The entry holds 3 and is dirty from cycle t + 1. A candidate on c
   transferred in cycle t finds the entry in cycle t + 1 and passes. Its
-  lookup leaves the port free, so the entry is written back in that cycle if
-  it is the first dirty entry from the rotation pointer on. A candidate
+  lookup leaves the port free, so outside a turn the entry is written back in
+  that cycle if it is the first dirty entry from the rotation pointer on. A candidate
   transferred in cycle t - 1 took its counter in cycle t, before the update,
   and is filtered.
 * W not cached, read in cycle t for a candidate X on c. The update waits in
@@ -675,10 +731,11 @@ of c in cycle t. The two cancel, so the next candidate on c is decided with
 3 and passes ``THRESHOLD`` 3, and nothing is dropped. Had the down come a
 cycle later, c would be 2.
 
-Reset and the initialization sweep. A clk_l2 reset clears the valid bits of
-the entries, the slots and the read register, and sets the rotation pointer
-to entry 0. The cached words, dirty or not, are dropped without a write, since
-the sweep then writes every word to counters of 2 (``0xAAAA_AAAA``), one word
+Reset and the initialization sweep. A clk_l2 reset clears the valid and
+dirty bits of the entries, the slots, the read register, the wait count and
+the second-turn bit, and sets the rotation and turn pointers to entry 0.
+The cached words, dirty or not, are dropped without a write, since the sweep
+then writes every word to counters of 2 (``0xAAAA_AAAA``), one word
 a cycle for 256 cycles. No candidate is accepted before the sweep and the
 configuration transfer are complete, and no update is made, so the first
 decision reads the macro and finds 2.
@@ -836,7 +893,10 @@ directed cases of the design review need. The filter and workload figures
 count from an idle point before the candidate stream to one after it, per
 1,000 cycles of ``cand_valid`` held high. The values are those of the
 testbench at commit ``7119e54``, except the inclusion run's figures with
-victims, which are those of commit ``25a0f78``.
+victims, which are those of commit ``25a0f78``, and the filter and turn
+figures, which are those of the ECO's testbench on its patched RTL (release
+1.2). Release 1.1 gave 369 updates, 337 lost and 381 prefetch lines in the
+filter run.
 
 .. list-table::
    :header-rows: 1
@@ -862,18 +922,46 @@ victims, which are those of commit ``25a0f78``.
      - workload
      - training updates lost (counter 16)
      - 0
+   * - ``workload_decided_without_counter``
+     - workload
+     - candidates decided with the value 2 in a turn (counter 20)
+     - 0
    * - ``filter_training_updates_per_kcycle``
      - filter
      - training updates generated, trigger PCs over all 256 words
-     - 369
+     - 368
    * - ``filter_training_lost_per_kcycle``
      - filter
      - training updates lost in the same phase
-     - 337
+     - 225
    * - ``filter_prefetch_lines_per_kcycle``
      - filter
      - prefetch requests in the same phase
-     - 381
+     - 380
+   * - ``filter_decided_without_counter_per_kcycle``
+     - filter
+     - candidates decided with the value 2 in a turn, same phase
+     - 235
+   * - ``filter_switch_lost_early``
+     - filter
+     - updates lost in the first 1,000 cycles after a switch to eight new
+       words with every entry dirty and both slots held, no gap
+     - 5
+   * - ``filter_switch_lost_late``
+     - filter
+     - updates lost in the next 1,000 cycles of the same case (377 on
+       release 1.1)
+     - 0
+   * - ``filter_dirty_wait_max``
+     - filter, with probes
+     - longest time an entry stayed dirty, checked in every cycle against
+       63
+     - 63
+   * - ``filter_update_wait_max``
+     - filter, with probes
+     - longest time an update was held in a slot, checked in every cycle
+       against 17 plus 8 for each deferring turn
+     - 17
    * - ``sustained_promotions_per_kcycle``
      - inclusion
      - promotions per 1,000 cycles with a hit offered every cycle and every
