@@ -170,15 +170,20 @@ checks:
 # project's own checks
 # ------------------------------------------------------------------------------
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The release
-# and then its ECO are built and signed off, each configuration's own checks
-# run whatever its sign-off gave, and the target fails if any of them failed.
+# and then its ECO are built, both configurations are signed off side by side
+# with SIGNOFF_JOBS each, each configuration's own checks run whatever its
+# sign-off gave, and the target fails if any of them failed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 4
 
 signoff: pnr-final views eco-layout eco-views eco-synth eco-picture
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	tail -n 3 build/signoff_release.log build/signoff_eco.log; \
 	$(MAKE) checks || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
@@ -258,5 +263,6 @@ eco-checks:
 	$(call run_eco_check,four_state,$(MAKE) -s sim-four-state SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks)
 	$(call run_eco_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks)
 	$(call run_eco_check,idle_power,$(MAKE) -s sim-activity SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks && NETLIST=$(ECO_PNR_WORK)/6_final.v SPEF=build/eco/views/tours_ipb_slow.spef SDC=constraints/func.sdc IDLE_VCD=build/eco/checks/activity/idle.vcd WORKLOAD_VCD=build/eco/checks/activity/workload.vcd sta -no_init -no_splash -exit checks/idle_power.tcl)
+	$(call run_eco_check,bench_probes,$(MAKE) -s eco-bench-probes)
 	$(call run_eco_check,equivalence,$(MAKE) -s eco-equivalence)
 	@cat $(ECO_CHECK_LOG); ! grep -q '^FAIL' $(ECO_CHECK_LOG)
