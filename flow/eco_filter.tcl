@@ -580,8 +580,10 @@ foreach inst $model_regs {
 }
 [pin_of $gate_copy ENA] connect [dict get $net_copy [[net_of $gate_model ENA] getName]]
 
-# Its event: a candidate decided without its counter, and no step of two
-move_pin [dict get $copy_of "$model.[escaped {step[0]}]\$_DFF_P_"] D $skipped
+# Its event, registered like every counter's and cleared in reset: a
+# candidate decided without its counter, and no step of two
+move_pin [dict get $copy_of "$model.[escaped {step[0]}]\$_DFF_P_"] D \
+    [add_cell AND2x2 skipped_step [list A $skipped B $reset_n_net]]
 
 # Counter read: counter 20 joins the selected value when the held index is 20
 set index_qn {}
