@@ -113,10 +113,15 @@ $(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.sha $(PLATFORM_OUT)/lef/asap7_tech_
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/reports/classes.txt
 
-# The ECO's routed netlist against the patched RTL, with the registers paired
-# by the patched copy's synthesis
+# The ECO's routed netlist against the patched RTL, in two proofs: the
+# patched copy's synthesis against its RTL, and the routed netlist against
+# that synthesis register by register. Each holds scan_en and scan_mode at 0,
+# since the layout's repair reads scan_mode as 0. A proof of the routed
+# netlist straight against the RTL gave no answer within 1,500 s, on the
+# released layout too.
 eco-equivalence: $(ECO_SYNTH_NETLIST) eco-src
-	EQUIV_RTL_DIR=$(ECO_SRC)/rtl $(TCLSH) tools/eqcheck.tcl $(ECO_PNR_WORK)/6_final.v $(ECO_SYNTH_DIR)/stages build/eco/eqcheck
+	EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQCHECK_SCAN_MODE_LOW=1 $(TCLSH) tools/eqcheck.tcl $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages build/eco/eqcheck_synth
+	$(TCLSH) tools/eqcheck_netlists.tcl $(ECO_SYNTH_NETLIST) $(ECO_PNR_WORK)/6_final.v build/eco/eqcheck_layout
 
 # ------------------------------------------------------------------------------
 # Proofs of mutant survivors
