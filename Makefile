@@ -243,8 +243,10 @@ eco-picture: $(ECO_GDS)
 	    $(ECO_PNR_MAKE) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) RUN_SCRIPT=$(abspath flow/picture.tcl)
 
 # Hand-off views of the ECO, by the release's rules on the ECO's database
+# The release's rules take the ECO's fill database as the final stage's input,
+# which is not remade there.
 eco-views: $(ECO_GDS)
-	$(MAKE) views PNR_WORK=$(ECO_PNR_WORK) VIEW_DIR=build/eco/views -o $(ECO_GDS)
+	$(MAKE) views PNR_WORK=$(ECO_PNR_WORK) VIEW_DIR=build/eco/views PNR_ECO_ODB=$(ECO_FILL_ODB) -o $(ECO_FILL_ODB)
 
 # The project's own checks on the ECO's layout
 ECO_CHECK_LOG = build/eco/checks/summary.txt

@@ -13,11 +13,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # are never resized, moved or buffered, and the nets whose pins change are
 # routed again.
 set layout [expr {![info exists ::env(ECO_EDIT_ONLY)]}]
+set released [dict create]
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] 1
+}
 if {$layout} {
-    set released [dict create]
-    foreach inst [$block getInsts] {
-        dict set released [$inst getName] 1
-    }
     set pins_before [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -625,8 +625,10 @@ for {set b 0} {$b < 32} {incr b} {
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# The new registers join the chain of a released register beside them, just
-# ahead of it, so that every register stays on a chain.
+# The new registers join chains of released registers beside them, just ahead
+# of one of them, so that every register stays on a chain. The filter's and
+# the two halves of counter 20's go to three different chains, which keeps
+# the clk_l2 chains within 17 flops of each other.
 proc join_chain {next_flop flops} {
     set source [net_of $next_flop SI]
     foreach flop $flops {
@@ -636,7 +638,24 @@ proc join_chain {next_flop flops} {
     move_pin $next_flop SI $source
 }
 
-join_chain [find_inst "$filter.entry_valid\[0\]\$_DFF_P_"] [concat $wait_regs [list $second_reg] $pointer_regs]
+# The scan input port at the head of a register's chain
+proc chain_head {flop} {
+    set net [net_of $flop SI]
+    for {set step 0} {$step < 100000} {incr step} {
+        set source [driver_or_port $net]
+        if {$source eq ""} {
+            return [$net getName]
+        }
+        set cell [$source getInst]
+        if {[$cell findITerm SI] ne "NULL"} {
+            set net [net_of $cell SI]
+        } else {
+            set net [net_of $cell A]
+        }
+    }
+    error "ECO: no chain head for [$flop getName]"
+}
+
 set counter_regs {}
 foreach name [lsort -dictionary [dict keys $copy_of]] {
     set reg [dict get $copy_of $name]
@@ -644,8 +663,44 @@ foreach name [lsort -dictionary [dict keys $copy_of]] {
         lappend counter_regs $reg
     }
 }
-join_chain [find_inst "$counters\[21\].g_count.count_n_q\[0\]\$_DFF_P_"] $counter_regs
-puts "ECO: [expr {7 + [llength $counter_regs]}] registers joined the scan chains"
+set half [expr {[llength $counter_regs] / 2}]
+set groups [list \
+    [concat $wait_regs [list $second_reg] $pointer_regs] \
+    [lrange $counter_regs 0 [expr {$half - 1}]] \
+    [lrange $counter_regs $half end]]
+
+# Released registers to join ahead of: the filter's valid flops for the
+# filter's group, the count flops of the other counters for counter 20
+set filter_next {}
+for {set i 0} {$i < 8} {incr i} {
+    lappend filter_next [find_inst "$filter.entry_valid\[$i\]\$_DFF_P_"]
+}
+# For counter 20, the released scan registers nearest counter 21's clock gate
+lassign [$gate_model getLocation] gate_x gate_y
+set nearby {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [master_of $inst]] || ![dict exists $released [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend nearby [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $inst]
+}
+set counter_next [lmap pair [lrange [lsort -integer -index 0 $nearby] 0 400] {lindex $pair 1}]
+set heads_used {}
+foreach group $groups candidates [list $filter_next $counter_next $counter_next] {
+    set chosen ""
+    foreach flop $candidates {
+        set head [chain_head $flop]
+        if {$head ni $heads_used} {
+            set chosen $flop
+            lappend heads_used $head
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "ECO: no chain left for a group of new registers"
+    }
+    join_chain $chosen $group
+    puts "ECO: [llength $group] registers joined chain $head ahead of [$chosen getName]"
+}
 
 puts "ECO: [llength $eco_cells] cells added"
 
