@@ -17,7 +17,8 @@ produced unused prefetches.
 The block is implemented flat, as one level with top module ``tours_ipb``, on
 ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds nine SRAM
 macros and about 51,200 cells after placement, which the clock tree and hold
-repair take to about 56,300 (section 11.1). The ports, registers, counters and
+repair take to about 56,300 (section 11.1). The functional ECO of release
+1.2 adds 243 cells to the routed block. The ports, registers, counters and
 every rule that is visible at them are given in the document "Tours-IPB Ports
 and Registers".
 
@@ -66,6 +67,12 @@ changes since then and the reason for each.
      - an up and a down update of one counter in one cycle cancel, and the
        filter's write-back starts at the rotation pointer, for cases F1 and
        F2 of "Tours-IPB Design Review"
+   * - ECO patch of release 1.2
+     - training turns in the filter and counter 20 (section 6.4), made as a
+       functional ECO on the routed block of release 1.1 with ``rtl/`` left
+       as released, because with every word cache entry dirty and every
+       candidate missing the cache no entry was written back and the loss
+       of updates had no bound
 
 
 Design Overview
