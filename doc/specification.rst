@@ -656,7 +656,7 @@ patched RTL (section 7.3).
      - 358
      - 0
    * - all 256 words, a new word every cycle (``filter``)
-     - at least 250
+     - turns alone, 125 to 250
      - 235
      - 368
      - 225
@@ -668,8 +668,9 @@ lands in a cached entry. With the trigger PCs spread over all 256 words,
 each word returns once in 256 candidates, only dirty entries are ever hit,
 and the turns carry most of the training. Each pair of turns writes back
 one entry and places the word of the oldest waiting update with up to two
-updates applied, so about 2 updates in 8 cycles are kept by the turns, 250
-per 1,000 cycles, against about 370 generated.
+updates applied, so the turns keep at most about 2 updates in 8 cycles, 250
+per 1,000 cycles, against about 370 generated. The filter run kept 143 of
+368.
 
 Training loss
 -------------
