@@ -81,8 +81,22 @@ The mutant check of the ECO's configuration, on the patched RTL and the
 ECO's testbench, left the four survivors of release 1.1 (0, 2, 11 and 102),
 none in the changed logic.
 
-``signoff run signoff/tours_ipb_eco.toml --release`` was started on the same
-build once both configurations had written their figures.
+``signoff run signoff/tours_ipb_eco.toml --release`` on the same build, run
+once both configurations had written their figures, ended in SIGNOFF PASS
+in 53 minutes with eight jobs: 30 checks passed, the record check among
+them with 48 figures within 2% of ``runs/signoff.csv``, and antenna,
+rebuilt, levels and faults had nothing to judge.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS tours_ipb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of the main branch at ``8801298``, with an
+empty environment and ``HOME``, passed in 19 min 54 s.
 
 Figures
 =======
