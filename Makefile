@@ -11,7 +11,6 @@ export FLOW_HOME PDK_ROOT
 
 SIGNOFF            = signoff
 SIGNOFF_CONFIG     = signoff/tours_ipb.toml
-ECO_SIGNOFF_CONFIG = signoff/tours_ipb_eco.toml
 
 .DEFAULT_GOAL := place
 .PHONY: place ci signoff checks checks-cases platform check-stack bench-entries FORCE
@@ -100,10 +99,6 @@ model-case-%: FORCE
 # ------------------------------------------------------------------------------
 # Synthesis, equivalence, layout
 # ------------------------------------------------------------------------------
-# The functional ECO's patched copy of the RTL, testbench and model
-ECO_SRC     = build/eco/src
-ECO_PATCHES = eco/filter_turns_rtl.patch $(wildcard eco/filter_turns_tb.patch)
-
 include tools/tools.mk
 include flow/Makefile.inc
 include flow/grid.mk
@@ -131,8 +126,6 @@ ci: check-tools check-stack
 	$(MAKE) equivalence EQUIV_NETLIST=$(PNR_RESULTS)/3_5_place_dp.v EQUIV_STAGES=
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid -D stage=results/asap7/tours_ipb/base/3_5_place_dp --out build/signoff/placed
-	$(MAKE) eco-src
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j 8
 
 # ------------------------------------------------------------------------------
 # Project's own checks on the final layout
@@ -169,102 +162,17 @@ checks:
 # Sign-off: every stage from a clean checkout to GDS, then the command and the
 # project's own checks
 # ------------------------------------------------------------------------------
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The release
-# and then its ECO are built, both configurations are signed off side by side
-# with SIGNOFF_JOBS each, each configuration's own checks run whatever its
-# sign-off gave, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. The own
+# checks run beside the command, whatever it gives, and the target fails if
+# either failed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_JOBS  ?= 8
 
-signoff: pnr-final views eco-layout eco-views eco-synth eco-picture
+signoff: pnr-final views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) checks > build/checks_release.log 2>&1 || status=1; \
 	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff_release.log build/signoff_eco.log; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	tail -n 3 build/signoff_release.log; \
+	tail -n 20 build/checks_release.log; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-# Functional ECO: training turns of the filter
-# ------------------------------------------------------------------------------
-# The released RTL, testbench and model stay as they are. The ECO's copy is
-# built in ECO_SRC by applying the patches of eco/ in order, and
-# eco/design.json names that copy.
-.PHONY: eco-src
-
-$(eval $(call content_stamp,eco_src,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv model/*.sv)))
-
-eco-src: $(ECO_SRC)/.applied
-
-$(ECO_SRC)/.applied: $(STAMP_DIR)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --quiet -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-# Layout: the released final database, with the new logic placed, repaired
-# and routed by flow/eco_filter.tcl, then the flow's final stage and GDS
-ECO_PNR_WORK = $(abspath build/eco/pnr)
-ECO_RESULTS  = $(ECO_PNR_WORK)/results/asap7/tours_ipb/base
-ECO_FILL_ODB = $(ECO_RESULTS)/6_1_fill.odb
-ECO_GDS      = $(ECO_RESULTS)/6_final.gds
-ECO_PNR_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(ECO_PNR_WORK) PLATFORM_DIR=$(PNR_PLATFORM) \
-               OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
-ECO_PICTURE  = $(ECO_PNR_WORK)/tours_ipb_eco.png
-
-.PHONY: eco-layout eco-views eco-picture eco-checks
-
-eco-layout: $(ECO_GDS)
-
-$(eval $(call content_stamp,eco_layout,flow/eco_filter.tcl $(REPAIR_HOLD_TCL)))
-
-$(ECO_FILL_ODB): $(PNR_FINAL_GDS) $(STAMP_DIR)/eco_layout.sha
-	rm -rf $(ECO_PNR_WORK)
-	mkdir -p $(ECO_RESULTS)
-	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/release.odb
-	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/release.sdc
-	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_PNR_MAKE) run RUN_SCRIPT=$(abspath flow/eco_filter.tcl) RUN_LOG_NAME_STEM=6_0_eco_filter
-
-$(ECO_GDS): $(ECO_FILL_ODB)
-	$(ECO_PNR_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	for kind in def gds v; do ln -sf results/asap7/tours_ipb/base/6_final.$$kind $(ECO_PNR_WORK)/6_final.$$kind; done
-	$(KLAYOUT_PYTHON) checks/check_gds_layers.py $@
-
-# The ECO's cells in red on the routed block
-eco-picture: $(ECO_GDS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_PICTURE) \
-	    PICTURE_MARK=$(ECO_PNR_WORK)/reports/asap7/tours_ipb/base/eco_filter_cells.txt \
-	    $(ECO_PNR_MAKE) run OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) RUN_SCRIPT=$(abspath flow/picture.tcl)
-
-# Hand-off views of the ECO, by the release's rules on the ECO's database
-# The release's rules take the ECO's fill database as the final stage's input,
-# which is not remade there.
-eco-views: $(ECO_GDS)
-	$(MAKE) views PNR_WORK=$(ECO_PNR_WORK) VIEW_DIR=build/eco/views PNR_ECO_ODB=$(ECO_FILL_ODB) -o $(ECO_FILL_ODB)
-
-# The project's own checks on the ECO's layout
-ECO_CHECK_LOG = build/eco/checks/summary.txt
-
-define run_eco_check
-	@echo "== $(1)"; ( $(2) ) 2>&1 | tee build/eco/checks/$(1).log | tail -3; \
-	    if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "PASS $(1)" >> $(ECO_CHECK_LOG); else echo "FAIL $(1)" >> $(ECO_CHECK_LOG); fi
-endef
-
-eco-checks:
-	mkdir -p build/eco/checks
-	rm -f $(ECO_CHECK_LOG)
-	$(call run_eco_check,final_layout,$(PYTHON) checks/check_floorplan.py --def $(ECO_PNR_WORK)/6_final.def --platform $(PNR_PLATFORM))
-	$(call run_eco_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(ECO_GDS))
-	$(call run_eco_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(ECO_PNR_WORK)/6_final.def)
-	$(call run_eco_check,four_state,$(MAKE) -s sim-four-state SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks)
-	$(call run_eco_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks)
-	$(call run_eco_check,idle_power,$(MAKE) -s sim-activity SIM_NETLIST=$(ECO_PNR_WORK)/6_final.v SIM_OUT=build/eco/checks && NETLIST=$(ECO_PNR_WORK)/6_final.v SPEF=build/eco/views/tours_ipb_slow.spef SDC=constraints/func.sdc IDLE_VCD=build/eco/checks/activity/idle.vcd WORKLOAD_VCD=build/eco/checks/activity/workload.vcd sta -no_init -no_splash -exit checks/idle_power.tcl)
-	$(call run_eco_check,bench_probes,$(MAKE) -s eco-bench-probes)
-	$(call run_eco_check,equivalence,$(MAKE) -s eco-equivalence)
-	@cat $(ECO_CHECK_LOG); ! grep -q '^FAIL' $(ECO_CHECK_LOG)
