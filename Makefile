@@ -152,11 +152,36 @@ checks:
 	$(call run_check,floorplan,$(MAKE) -s pnr-check)
 	$(call run_check,final_layout,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --platform $(PNR_PLATFORM))
 	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
+	$(call run_check,pin_table,$(MAKE) -s pin-table-case)
 	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
 	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))
 	$(call run_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(FINAL_NETLIST))
 	$(call run_check,idle_power,$(MAKE) -s sim-activity SIM_NETLIST=$(FINAL_NETLIST) && NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc IDLE_VCD=build/checks/activity/idle.vcd WORKLOAD_VCD=build/checks/activity/workload.vcd sta -no_init -no_splash -exit checks/idle_power.tcl)
 	@cat $(CHECK_LOG); ! grep -q '^FAIL' $(CHECK_LOG)
+
+# ------------------------------------------------------------------------------
+# Pins held to release 1.2
+# ------------------------------------------------------------------------------
+# The final layout keeps release 1.2's outline, pins and pin order. The case
+# moves one pin and swaps two on a copy of the final DEF, and the compare must
+# then fail on exactly those pins.
+PIN_TABLE     = signoff/release_1_2_pins.txt
+PIN_TABLE_DEF ?= $(FINAL_DEF)
+PIN_CASE_DEF  ?= build/checks/pin_table/move_and_swap.def
+
+.PHONY: pin-table pin-table-case
+
+pin-table:
+	$(PYTHON) checks/pin_table.py compare --table $(PIN_TABLE) --def $(PIN_TABLE_DEF)
+
+pin-table-case: pin-table
+	@mkdir -p $(dir $(PIN_CASE_DEF))
+	sed -f tests/cases/pin_table/move_and_swap.sed $(PIN_TABLE_DEF) > $(PIN_CASE_DEF)
+	! $(PYTHON) checks/pin_table.py compare --table $(PIN_TABLE) --def $(PIN_CASE_DEF) > $(PIN_CASE_DEF:.def=.log)
+	grep -q '^FAIL  pin positions, layers and shapes: 3 differences' $(PIN_CASE_DEF:.def=.log)
+	grep -q '^FAIL  pin order south: 2 differences' $(PIN_CASE_DEF:.def=.log)
+	grep -c '^PASS' $(PIN_CASE_DEF:.def=.log) | grep -qx 5
+	@cat $(PIN_CASE_DEF:.def=.log)
 
 # ------------------------------------------------------------------------------
 # Sign-off: every stage from a clean checkout to GDS, then the command and the
