@@ -19,6 +19,19 @@ set threads [expr {[info exists env(EQCHECK_THREADS)] ? $env(EQCHECK_THREADS) : 
 set gatesyn [expr {[info exists env(GATESYN)] ? $env(GATESYN) : "gatesyn"}]
 set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
 
+# Scan mode of the proof: functional or capture
+set scan_mode_low [expr {[info exists env(EQCHECK_SCAN_MODE_LOW)] && $env(EQCHECK_SCAN_MODE_LOW)}]
+set mode functional
+if {[info exists env(EQCHECK_MODE)] && $env(EQCHECK_MODE) ne ""} { set mode $env(EQCHECK_MODE) }
+if {$mode ni {functional capture}} {
+    puts stderr "eqcheck.tcl: EQCHECK_MODE is $mode, not functional or capture"
+    exit 4
+}
+if {$mode eq "capture" && $scan_mode_low} {
+    puts stderr "eqcheck.tcl: capture mode holds scan_mode high, so EQCHECK_SCAN_MODE_LOW cannot be set"
+    exit 4
+}
+
 # eqcheck refuses paths through links, so everything is named by its real path
 proc real_path {path} {
     return [file normalize [file join [file normalize $path] .]]
@@ -106,10 +119,17 @@ foreach {match master} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)
 # ------------------------------------------------------------------------------
 # Job
 # ------------------------------------------------------------------------------
+# Functional mode leaves scan_mode free unless a proof asks for it low. Capture
+# holds it high, which opens every clock gate through its test enable and
+# holds the synchronized resets inactive.
 set constants {{scan_en: 0}}
-if {[info exists env(EQCHECK_SCAN_MODE_LOW)] && $env(EQCHECK_SCAN_MODE_LOW)} {
+if {$scan_mode_low} {
     set constants {{scan_en: 0, scan_mode: 0}}
 }
+if {$mode eq "capture"} {
+    set constants {{scan_en: 0, scan_mode: 1}}
+}
+puts "eqcheck.tcl: $mode mode, constants $constants"
 set hints {[]}
 if {$stages ne ""} {
     file copy [real_path $stages] [file join $work in stages]

@@ -14,6 +14,14 @@ set budget  [expr {[info exists env(EQCHECK_BUDGET_S)] ? $env(EQCHECK_BUDGET_S) 
 set threads [expr {[info exists env(EQCHECK_THREADS)] ? $env(EQCHECK_THREADS) : 4}]
 set eqcheck [expr {[info exists env(EQCHECK)] ? $env(EQCHECK) : "eqcheck"}]
 
+# Scan mode of the proof: functional or capture
+set mode functional
+if {[info exists env(EQCHECK_MODE)] && $env(EQCHECK_MODE) ne ""} { set mode $env(EQCHECK_MODE) }
+if {$mode ni {functional capture}} {
+    puts stderr "eqcheck_netlists.tcl: EQCHECK_MODE is $mode, not functional or capture"
+    exit 4
+}
+
 # eqcheck refuses paths through links
 proc real_path {path} {
     return [file normalize [file join [file normalize $path] .]]
@@ -57,10 +65,20 @@ foreach {name path} [list golden [lindex $argv 0] net [lindex $argv 1]] {
     }
 }
 
+# Functional mode holds scan_mode at 0, as the layout's repair reads it.
+# Capture holds it at 1, which opens every clock gate through its test enable
+# and holds the synchronized resets inactive.
+set constants {{scan_en: 0, scan_mode: 0}}
+if {$mode eq "capture"} {
+    set constants {{scan_en: 0, scan_mode: 1}}
+}
+puts "eqcheck_netlists.tcl: $mode mode, constants $constants"
+
 set quoted [lmap library $libraries {string cat ' $library '}]
 set channel [open [file join $repository tools eqcheck_paired.yaml] r]
 set job [string map [list \
     LIBERTY_FILES "\[[join $quoted {, }]\]" \
+    CONSTANTS $constants \
     IGNORED_CELLS "\[[join [lmap master $physical {string cat ' $master '}] {, }]\]" \
     BUDGET_WALL_S $budget \
     THREADS $threads] [read $channel]]

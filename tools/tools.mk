@@ -54,6 +54,43 @@ equivalence: $(EQUIV_NETLIST)
 	$(TCLSH) tools/eqcheck.tcl $(EQUIV_NETLIST) "$(EQUIV_STAGES)" $(EQUIV_WORK)
 
 # ------------------------------------------------------------------------------
+# Equivalence in scan capture
+# ------------------------------------------------------------------------------
+# The layout's repair reads scan_mode as 0, so the routed netlist is proved
+# again with scan_mode 1 and scan_en 0, in the two steps of
+# routed-equivalence.
+CAPTURE_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+CAPTURE_STAGES        ?= $(SYNTH_DIR)/stages
+CAPTURE_NETLIST       ?= build/pnr/6_final.v
+CAPTURE_RTL_DIR       ?= rtl
+CAPTURE_WORK          ?= build/capture_equivalence
+CAPTURE_BAD_CASE       = tests/cases/capture_gate_test_low.sed
+
+.PHONY: capture-equivalence capture-equivalence-bad
+
+capture-equivalence: $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_NETLIST)
+	EQCHECK_MODE=capture EQUIV_RTL_DIR=$(CAPTURE_RTL_DIR) $(TCLSH) tools/eqcheck.tcl \
+	    $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_STAGES) $(CAPTURE_WORK)/synth
+	EQCHECK_MODE=capture $(TCLSH) tools/eqcheck_netlists.tcl \
+	    $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_NETLIST) $(CAPTURE_WORK)/layout
+
+# A copy of the routed netlist with the tag hit gate's test enable tied low
+# must pass in functional mode and end as not equal in capture, at that gate.
+# No answer (exit 2) fails the target like a pass would.
+CAPTURE_BAD_WORK = $(CAPTURE_WORK)/bad
+
+capture-equivalence-bad: $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_NETLIST)
+	mkdir -p $(CAPTURE_BAD_WORK)
+	sed -f $(CAPTURE_BAD_CASE) $(CAPTURE_NETLIST) > $(CAPTURE_BAD_WORK)/6_final.v
+	test "$$(diff $(CAPTURE_NETLIST) $(CAPTURE_BAD_WORK)/6_final.v | grep -c '^>')" -eq 1
+	EQCHECK_MODE=functional $(TCLSH) tools/eqcheck_netlists.tcl \
+	    $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_BAD_WORK)/6_final.v $(CAPTURE_BAD_WORK)/functional
+	status=0; EQCHECK_MODE=capture $(TCLSH) tools/eqcheck_netlists.tcl \
+	    $(CAPTURE_SYNTH_NETLIST) $(CAPTURE_BAD_WORK)/6_final.v $(CAPTURE_BAD_WORK)/capture || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "capture proof of the bad netlist ended with exit $$status, not 1" >&2; exit 1; fi
+	grep -q 'Found difference for PO: u_core.u_tag.u_hit_gate.u_icg:' $(CAPTURE_BAD_WORK)/capture/eqcheck.log
+
+# ------------------------------------------------------------------------------
 # Installed tools
 # ------------------------------------------------------------------------------
 check-tools:
@@ -68,7 +105,7 @@ check-tools:
 SIM_NETLIST ?=
 SIM_OUT     ?= build/checks
 
-.PHONY: sim-four-state sim-scan-shift sim-activity sim-bench-probes eco-bench-probes
+.PHONY: sim-four-state sim-scan-shift sim-activity sim-bench-probes
 sim-four-state:
 	tools/sim_four_state.sh $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST)) --out $(SIM_OUT)/four_state$(if $(SIM_NETLIST),_netlist)
 
@@ -81,11 +118,6 @@ sim-activity:
 sim-bench-probes:
 	tools/sim_bench_probes.sh --out $(SIM_OUT)/bench_probes
 
-# The ECO's testbench with probes, on its patched copy: the waits of dirty
-# entries and held updates are checked in every cycle and reported
-eco-bench-probes: eco-src
-	tools/sim_bench_probes.sh --src $(ECO_SRC) --out build/eco/checks/bench_probes
-
 # ------------------------------------------------------------------------------
 # Layout hooks
 # ------------------------------------------------------------------------------
@@ -93,35 +125,20 @@ eco-bench-probes: eco-src
 export REPAIR_HOLD_TCL = $(abspath tools/repair_hold.tcl)
 
 # ------------------------------------------------------------------------------
-# Functional ECO: synthesis and equivalence of the patched copy
+# Equivalence of the routed netlist
 # ------------------------------------------------------------------------------
-# Synthesis of the patched RTL is the reference that sign-off's equivalence
-# check pairs the ECO's netlist with. It builds nothing of the layout.
-ECO_SYNTH_DIR     = build/eco/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/tours_ipb.synth.v
+# Two proofs: the synthesis netlist against the RTL, and the routed netlist
+# against that synthesis register by register. Each holds scan_en and
+# scan_mode at 0, since the layout's repair reads scan_mode as 0. A proof of
+# the routed netlist straight against the RTL gave no answer within 1,500 s.
+ROUTED_NETLIST ?= build/pnr/6_final.v
+ROUTED_WORK    ?= build/routed_equivalence
 
-.PHONY: eco-synth eco-equivalence
+.PHONY: routed-equivalence
 
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(eval $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc $(filter %rtl.patch,$(ECO_PATCHES)) $(sort $(wildcard rtl/*.sv))))
-
-$(ECO_SYNTH_NETLIST): $(STAMP_DIR)/eco_synth.sha $(PLATFORM_OUT)/lef/asap7_tech_1x_m7.lef | eco-src
-	mkdir -p $(ECO_SYNTH_DIR)
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(PLATFORM_OUT) $(ECO_SYNTH_DIR) \
-	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	cat $(ECO_SYNTH_DIR)/reports/classes.txt
-
-# The ECO's routed netlist against the patched RTL, in two proofs: the
-# patched copy's synthesis against its RTL, and the routed netlist against
-# that synthesis register by register. Each holds scan_en and scan_mode at 0,
-# since the layout's repair reads scan_mode as 0. A proof of the routed
-# netlist straight against the RTL gave no answer within 1,500 s, on the
-# released layout too.
-eco-equivalence: $(ECO_SYNTH_NETLIST) eco-src
-	EQUIV_RTL_DIR=$(ECO_SRC)/rtl EQCHECK_SCAN_MODE_LOW=1 $(TCLSH) tools/eqcheck.tcl $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages build/eco/eqcheck_synth
-	$(TCLSH) tools/eqcheck_netlists.tcl $(ECO_SYNTH_NETLIST) $(ECO_PNR_WORK)/6_final.v build/eco/eqcheck_layout
+routed-equivalence: $(SYNTH_NETLIST) $(ROUTED_NETLIST)
+	EQCHECK_SCAN_MODE_LOW=1 $(TCLSH) tools/eqcheck.tcl $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(ROUTED_WORK)/synth
+	$(TCLSH) tools/eqcheck_netlists.tcl $(SYNTH_NETLIST) $(ROUTED_NETLIST) $(ROUTED_WORK)/layout
 
 # ------------------------------------------------------------------------------
 # Proofs of mutant survivors
