@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cell_classes.py         inverters and buffers of a netlist by role
+# cell_classes.py         cells of a netlist by role, with count bounds
 # ------------------------------------------------------------------------------
 import argparse
 import collections
@@ -18,6 +18,17 @@ INSERTED_PREFIXES = (
                 "fanout", "place", "clone", "gate_sizing", "repair")),
     ("tie", ("tie",)),
 )
+
+# Cells kept for a metal-only ECO, counted apart from the block
+SPARE_PREFIX = "spare_"
+
+# Ends that hold cells mend
+HOLD_ENDS = ("scan link", "fill data input", "macro input", "other")
+FILL_REGISTERS = re.compile(r"u_core\.u_fill\..*data_q")
+FILL_PORT = "fill_data"
+
+# Clock pins of the macros (the register files have separate read and write clocks)
+MACRO_CLOCK_PINS = ("clk", "rclk", "wclk")
 
 ROW_ORDER = (
     "flop output to logic",
@@ -38,6 +49,7 @@ ROW_ORDER = (
     "scan enable tree",
     "tie",
     "other logic",
+    "spare",
 )
 
 
@@ -237,135 +249,195 @@ def kind_of(master):
     return "logic"
 
 
+def inserted_label(name):
+    for label, prefixes in INSERTED_PREFIXES:
+        if name.startswith(prefixes):
+            return label
+    return None
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+# Repair also sizes port buffers and rebuffered nets to HB masters, so a hold
+# cell is told by its name alone, whatever its master
+def is_hold(name):
+    return inserted_label(name) == "hold"
+
+
 def module_of(name, depth=3):
     parts = re.split(r"\.(?![^\[]*\])", name)[:-1]
     return ".".join(re.sub(r"\[\d+\]", "[*]", part) for part in parts[:depth]) or "top"
 
 
-def classify(netlist, directions):
-    nets = Nets(netlist.aliases)
-    drivers = {}
-    loads = collections.defaultdict(list)
-    unknown = set()
+class Graph:
+    def __init__(self, netlist, directions):
+        self.netlist = netlist
+        self.directions = directions
+        self.nets = Nets(netlist.aliases)
+        self.kinds = [kind_of(master) for master, _, _ in netlist.instances]
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        self.port_of_net = {}
+        unknown = set()
 
-    port_of_net = {}
-    for port in netlist.inputs:
-        for bit in expand_expression([port], netlist.ranges):
-            drivers[nets.find(bit)] = ("port", None, None)
-            port_of_net[nets.find(bit)] = port
-    for port in netlist.outputs:
-        for bit in expand_expression([port], netlist.ranges):
-            loads[nets.find(bit)].append(("port", None, None))
+        for port in netlist.inputs:
+            for bit in expand_expression([port], netlist.ranges):
+                self.drivers[self.nets.find(bit)] = ("port", None, None)
+                self.port_of_net[self.nets.find(bit)] = port
+        for port in netlist.outputs:
+            for bit in expand_expression([port], netlist.ranges):
+                self.loads[self.nets.find(bit)].append(("port", None, None))
 
-    for index, (master, name, pins) in enumerate(netlist.instances):
-        if kind_of(master) == "physical":
-            continue
-        pin_directions = directions.get(master)
-        if pin_directions is None:
-            unknown.add(master)
-            continue
+        for index, (master, name, pins) in enumerate(netlist.instances):
+            if self.kinds[index] == "physical":
+                continue
+            pin_directions = directions.get(master)
+            if pin_directions is None:
+                unknown.add(master)
+                continue
+            for pin, bits in pins.items():
+                direction = pin_directions.get(pin)
+                if direction is None:
+                    fail(f"pin {pin} of {master} has no direction in the Liberty")
+                for bit in bits:
+                    if bit is None:
+                        continue
+                    net = self.nets.find(bit)
+                    if direction == "output":
+                        self.drivers[net] = ("cell", index, pin)
+                    else:
+                        self.loads[net].append(("cell", index, pin))
+        if unknown:
+            fail("cells without Liberty: " + ", ".join(sorted(unknown)))
+
+    def input_net(self, index):
+        master, _, pins = self.netlist.instances[index]
         for pin, bits in pins.items():
-            direction = pin_directions.get(pin)
-            if direction is None:
-                fail(f"pin {pin} of {master} has no direction in the Liberty")
-            for bit in bits:
-                if bit is None:
-                    continue
-                net = nets.find(bit)
-                if direction == "output":
-                    drivers[net] = ("cell", index, pin)
-                else:
-                    loads[net].append(("cell", index, pin))
-    if unknown:
-        fail("cells without Liberty: " + ", ".join(sorted(unknown)))
-
-    def input_net(index):
-        master, _, pins = netlist.instances[index]
-        for pin, bits in pins.items():
-            if directions[master][pin] != "output" and bits and bits[0] is not None:
-                return nets.find(bits[0])
+            if self.directions[master][pin] != "output" and bits and bits[0] is not None:
+                return self.nets.find(bits[0])
         return None
 
-    def output_net(index):
-        master, _, pins = netlist.instances[index]
+    def output_net(self, index):
+        master, _, pins = self.netlist.instances[index]
         for pin, bits in pins.items():
-            if directions[master][pin] == "output" and bits and bits[0] is not None:
-                return nets.find(bits[0])
+            if self.directions[master][pin] == "output" and bits and bits[0] is not None:
+                return self.nets.find(bits[0])
         return None
 
-    def load_kind(load):
+    def pin_net(self, index, pin):
+        bits = self.netlist.instances[index][2].get(pin)
+        if not bits or bits[0] is None:
+            return None
+        return self.nets.find(bits[0])
+
+    def load_kind(self, load):
         where, index, pin = load
         if where == "port":
             return "port"
-        kind = kind_of(netlist.instances[index][0])
+        kind = self.kinds[index]
         if kind == "flop":
             return "clock" if pin == "CLK" else "flop"
         if kind == "clock gate":
             return "clock" if pin == "CLK" else "logic"
         if kind == "macro":
-            return "clock" if pin == "clk" else "macro"
+            return "clock" if pin in MACRO_CLOCK_PINS else "macro"
         return kind
 
     # Port and repair buffers are looked through, so that an inverter keeps
     # the class that its real driver and loads give it
-    def through_buffers(start):
+    def through_buffers(self, start):
         found = []
         pending = list(start)
         while pending:
             load = pending.pop()
-            if load[0] == "cell" and kind_of(netlist.instances[load[1]][0]) == "buffer":
-                pending.extend(loads.get(output_net(load[1]), []))
+            if load[0] == "cell" and self.kinds[load[1]] == "buffer":
+                pending.extend(self.loads.get(self.output_net(load[1]), []))
             else:
                 found.append(load)
         return found
 
-    def through_buffers_back(source):
+    def through_buffers_back(self, source):
         for _ in range(64):
             if source is None or source[0] == "port":
                 return source
-            if kind_of(netlist.instances[source[1]][0]) != "buffer":
+            if self.kinds[source[1]] != "buffer":
                 return source
-            source = drivers.get(input_net(source[1]))
+            source = self.drivers.get(self.input_net(source[1]))
         return source
 
-    def inserted_origin(index):
+    def inserted_origin(self, index):
         for _ in range(64):
-            source = drivers.get(input_net(index))
+            source = self.drivers.get(self.input_net(index))
             if source is None:
                 return None
             if source[0] == "port":
-                return port_of_net.get(input_net(index), "port")
-            master, name, _ = netlist.instances[source[1]]
-            if kind_of(master) not in ("inverter", "buffer") or not name.startswith(
-                    tuple(prefix for _, prefixes in INSERTED_PREFIXES for prefix in prefixes)):
+                return self.port_of_net.get(self.input_net(index), "port")
+            master, name, _ = self.netlist.instances[source[1]]
+            if self.kinds[source[1]] not in ("inverter", "buffer") or inserted_label(name) is None:
                 return name
             index = source[1]
         return None
 
-    rows = collections.Counter()
+    def ends(self, index):
+        """Pins reached from a cell's output through buffers and inverters."""
+        found = []
+        seen = set()
+        pending = list(self.loads.get(self.output_net(index), []))
+        while pending:
+            load = pending.pop()
+            if load[0] == "cell" and self.kinds[load[1]] in ("buffer", "inverter"):
+                if load[1] not in seen:
+                    seen.add(load[1])
+                    pending.extend(self.loads.get(self.output_net(load[1]), []))
+            else:
+                found.append(load)
+        return found
+
+    def origin(self, net):
+        """Port name or driving cell of a net, back through buffers and inverters."""
+        for _ in range(256):
+            source = self.drivers.get(net)
+            if source is None:
+                return None
+            if source[0] == "port":
+                return self.port_of_net.get(net, "port")
+            if self.kinds[source[1]] not in ("buffer", "inverter"):
+                return source[1]
+            net = self.input_net(source[1])
+        return None
+
+
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+def buffer_roles(graph):
+    """Row of ROW_ORDER for every inverter, buffer and tie cell, by instance."""
+    netlist = graph.netlist
+    roles = {}
     modules = collections.Counter()
     for index, (master, name, pins) in enumerate(netlist.instances):
-        kind = kind_of(master)
+        kind = graph.kinds[index]
         if kind not in ("inverter", "buffer", "tie"):
             continue
-
-        inserted = None
-        for label, prefixes in INSERTED_PREFIXES:
-            if name.startswith(prefixes):
-                inserted = label
-                break
-        if kind == "tie":
-            rows[("tie", kind)] += 1
+        if is_spare(name):
+            roles[index] = "spare"
             continue
 
-        source = through_buffers_back(drivers.get(input_net(index)))
-        sinks = through_buffers(loads.get(output_net(index), []))
-        sink_kinds = {load_kind(load) for load in sinks}
+        inserted = inserted_label(name)
+        if kind == "tie":
+            roles[index] = "tie"
+            continue
+
+        source = graph.through_buffers_back(graph.drivers.get(graph.input_net(index)))
+        sinks = graph.through_buffers(graph.loads.get(graph.output_net(index), []))
+        sink_kinds = {graph.load_kind(load) for load in sinks}
         source_kind = None
         if source is not None:
-            source_kind = "port" if source[0] == "port" else kind_of(netlist.instances[source[1]][0])
+            source_kind = "port" if source[0] == "port" else graph.kinds[source[1]]
 
-        if inserted == "repair" and inserted_origin(index) == "scan_en":
+        if inserted == "repair" and graph.inserted_origin(index) == "scan_en":
             row = "scan enable tree"
         elif inserted:
             row = inserted
@@ -397,28 +469,76 @@ def classify(netlist, directions):
             row = "to output port"
         else:
             row = "other logic"
-        rows[(row, kind)] += 1
+        roles[index] = row
+    return roles, modules
 
-    totals = collections.Counter(kind_of(master) for master, _, _ in netlist.instances)
-    return rows, modules, totals
+
+def end_kind(graph, load):
+    where, index, pin = load
+    if where == "port":
+        return "other"
+    kind = graph.kinds[index]
+    if kind == "macro":
+        return "macro input"
+    if kind == "flop" and pin == "SI":
+        return "scan link"
+    if kind == "flop" and pin == "D" and FILL_REGISTERS.search(graph.netlist.instances[index][1]):
+        origin = graph.origin(graph.pin_net(index, pin))
+        if isinstance(origin, str) and origin.startswith(FILL_PORT):
+            return "fill data input"
+    return "other"
+
+
+def hold_ends(graph):
+    """End kind of every hold cell, by instance, and the count with mixed ends."""
+    ends = {}
+    mixed = 0
+    for index, (_, name, _) in enumerate(graph.netlist.instances):
+        if not is_hold(name) or is_spare(name):
+            continue
+        kinds = {end_kind(graph, load) for load in graph.ends(index)}
+        if len(kinds) > 1:
+            mixed += 1
+        # A cell with ends of several kinds is put with the end that asks the
+        # most hold, in the order of HOLD_ENDS
+        ends[index] = next((end for end in HOLD_ENDS if end in kinds), "other")
+    return ends, mixed
+
+
+def cell_totals(netlist):
+    totals = collections.Counter()
+    for master, name, _ in netlist.instances:
+        totals["spare" if is_spare(name) else kind_of(master)] += 1
+    return totals
+
+
+def block_cells(totals):
+    return sum(count for kind, count in totals.items() if kind not in ("physical", "spare"))
 
 
 # ------------------------------------------------------------------------------
-# Table
+# Tables and bounds
 # ------------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Classify the inverters and buffers of a flat netlist.")
+    parser = argparse.ArgumentParser(description="Classify the cells of a flat netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--platform", default="build/platform/asap7_m7")
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--modules", type=int, default=0,
                         help="list this many modules with the most inverters at their flops")
+    parser.add_argument("--max-hold-cells", type=int)
+    parser.add_argument("--max-cells", type=int, help="bound on the standard cells in the block, as sign-off counts placed cells")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.liberty or platform_libraries(arguments.platform))
     netlist = read_netlist(arguments.netlist)
-    rows, modules, totals = classify(netlist, directions)
+    graph = Graph(netlist, directions)
+    roles, modules = buffer_roles(graph)
+    ends, mixed = hold_ends(graph)
+    totals = cell_totals(netlist)
 
+    # Inverters and buffers by role
+    rows = collections.Counter((row, graph.kinds[index]) for index, row in roles.items())
     print(f"{'Class':28s} {'Inverters':>10s} {'Buffers':>10s} {'Total':>10s}")
     print("-" * 61)
     for row in ROW_ORDER:
@@ -430,17 +550,48 @@ def main():
     all_buffers = sum(count for (row, kind), count in rows.items() if kind != "inverter")
     print("-" * 61)
     print(f"{'all':28s} {all_inverters:10d} {all_buffers:10d} {all_inverters + all_buffers:10d}")
+
+    # Hold cells by end
     print()
-    functional = sum(count for kind, count in totals.items() if kind != "physical")
-    for kind in ("flop", "clock gate", "logic", "inverter", "buffer", "tie", "macro", "physical"):
+    hold_masters = collections.Counter((ends[index], netlist.instances[index][0].startswith("HB"))
+                                       for index in ends)
+    print(f"{'Hold cells by end':28s} {'HB':>10s} {'Other':>10s} {'Total':>10s}")
+    print("-" * 61)
+    for end in HOLD_ENDS:
+        hb = hold_masters[(end, True)]
+        other = hold_masters[(end, False)]
+        print(f"{end:28s} {hb:10d} {other:10d} {hb + other:10d}")
+    all_hb = sum(count for (end, hb), count in hold_masters.items() if hb)
+    print("-" * 61)
+    print(f"{'all':28s} {all_hb:10d} {len(ends) - all_hb:10d} {len(ends):10d}")
+    print(f"{'with ends of several kinds':28s} {'':10s} {'':10s} {mixed:10d}")
+
+    # Cells by kind
+    print()
+    for kind in ("flop", "clock gate", "logic", "inverter", "buffer", "tie", "macro", "physical", "spare"):
         print(f"{kind + ' cells':28s} {totals[kind]:10d}")
-    print(f"{'cells without physical':28s} {functional:10d}")
+    cells = block_cells(totals)
+    print(f"{'cells in the block':28s} {cells:10d}")
+    print(f"{'standard cells in the block':28s} {cells - totals['macro']:10d}")
 
     if arguments.modules:
         print()
         print(f"{'Class':28s} {'Module of the flop':40s} {'Count':>8s}")
         for (row, module), count in modules.most_common(arguments.modules):
             print(f"{row:28s} {module:40s} {count:8d}")
+
+    bounds = (("hold cells", len(ends), arguments.max_hold_cells),
+              ("standard cells in the block", cells - totals["macro"], arguments.max_cells))
+    missed = False
+    if any(limit is not None for _, _, limit in bounds):
+        print()
+    for label, figure, limit in bounds:
+        if limit is None:
+            continue
+        verdict = "PASS" if figure <= limit else "FAIL"
+        missed |= verdict == "FAIL"
+        print(f"{verdict} {label} {figure} (at most {limit})")
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":
