@@ -466,7 +466,7 @@ def check_straps(design, pdn, lef):
 def check_chains(design, masters):
     misses_before = len(misses)
     netlist = Netlist(design, masters)
-    flops = [name for name in design["components"] if netlist.is_flop(name)]
+    flops = [name for name in design["components"] if netlist.is_flop(name) and not name.startswith("spare_")]
     clocks = {flop: netlist.clock_port(flop) for flop in flops}
     first_stages = set()
     for flop in flops:

@@ -195,7 +195,8 @@ def trace(netlist):
         clocks = sorted({netlist.clock_of(netlist.instances[flop][1].get("CLK", "")) for flop in flops})
         chains.append((index, flops, inversions, clocks))
 
-    scan_flops = [name for name, (master, _pins) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    scan_flops = [name for name, (master, _pins) in netlist.instances.items()
+                  if SCAN_FLOP.match(master) and not name.startswith("spare_")]
     missing = [name for name in scan_flops if name not in on_chain]
     return chains, scan_flops, missing
 

@@ -14,3 +14,9 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "Keep-outs: $released released before legalization"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Placed with the rest of the rows, so that legalization finds them room
+source [file join [file dirname [info script]] spare_cells.tcl]

@@ -142,7 +142,7 @@ proc centre {inst} {
 set flops [dict create]
 set first_stages [dict create]
 foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {$clock ni $chain_clocks} {
         error "scan_stitch.tcl: [$inst getName] is clocked by '$clock', which has no chain"
