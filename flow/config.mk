@@ -73,7 +73,11 @@ export MAX_ROUTING_LAYER     = M7
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 
-export PLACE_DENSITY         = 0.55
+# At 0.55 the tag array's victim choice (per-line flops and OA331 and AO32
+# gates) packed so densely north-west of the first data macro that global
+# routing overflowed one or two gcell edges there on every trial of the RTL
+# with training turns
+export PLACE_DENSITY         = 0.52
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
@@ -88,13 +92,32 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-# In ps. The flow's hold is an estimate ahead of extraction, so it is repaired
-# to 10 ps, and global routing and the ECO round on extracted wires mend the
-# few ends that then miss. At 4 ps the step saved about 2,000 cells, but the
-# ECO round then met 1,837 misses on extracted wires and sign-off still found
-# hold misses of up to 7.9 ps into the data macros (layout of 98487ac).
-export HOLD_SLACK_MARGIN      = 10
+# In ps. Hold is repaired to no margin at the clock tree step, and global
+# routing and the ECO round mend the ends that miss on their own wires. The
+# macro inputs alone keep MACRO_HOLD_MARGIN more on the placement's wires,
+# because sign-off reads hold into them worse than the flow does there (run
+# record "Area and Power Recovery"). The ECO round reads parasitics extracted
+# as sign-off extracts them, and aims every end ECO_HOLD_AIM past zero.
+# Hold repair at the clock tree step keeps HOLD_SETUP_MARGIN of setup slack,
+# so that hold cells on a shared port net cannot eat a port path's setup. The
+# ECO round's hold repair may take setup to zero, since hold must be met
+# there, and its setup repair, before and after, aims at HOLD_SETUP_MARGIN on
+# parasitics that equal sign-off's, above release 1.2's +31.9 ps. Setup
+# repair on the placement's and global routes' wires aims at 0: with an aim
+# of 25 ps there, global routing resized 18,856 cells, 3,465 of them up, on a
+# trial of the RTL of release 1.3.
+export HOLD_SLACK_MARGIN      = 0
+export MACRO_HOLD_MARGIN      = 6
+export ECO_HOLD_AIM           = 2
 export SETUP_SLACK_MARGIN     = 0
+export HOLD_SETUP_MARGIN      = 35
+
+# The ECO round raises the threshold of SLVT and LVT cells whose paths keep
+# VT_RECOVERY_SLACK of setup slack (ps), and keeps VT_RECOVERY_FLOOR on every
+# path. A floor of 25 ps left sign-off's setup at +18.4 ps on a trial, so the
+# floor keeps 10 ps more than the ECO round's setup aim.
+export VT_RECOVERY_SLACK      = 60
+export VT_RECOVERY_FLOOR      = 45
 
 # ------------------------------------------------------------------------------
 # Routing

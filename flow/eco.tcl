@@ -16,22 +16,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Sign-off's own parasitics when their folder is given, else the flow's
-# extraction, read once for each corner. The kit has one set of extraction
-# rules, so a corner without a file of its own takes the slow one's.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir eq ""} {
-    set spef_dir $::env(RESULTS_DIR)/5_4_eco_before
-    file mkdir $spef_dir
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef_dir/SS.spef
-}
-foreach {corner name} {slow SS fast FF} {
-    set spef $spef_dir/$name.spef
-    if {![file exists $spef]} {
-        set spef $spef_dir/SS.spef
-    }
-    read_spef -corner $corner $spef
+# The routed block's parasitics come from the session of the hand-off SPEF, which
+# extracts it as sign-off does. The kit has one set of extraction rules, so
+# both corners read the same file.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/SS.spef
 }
 
 puts "ECO: before the round"
@@ -73,25 +62,37 @@ if {$category ne "NULL"} {
 global_route -start_incremental
 
 repair_design_helper
+# Setup is aimed at HOLD_SETUP_MARGIN, on parasitics that equal sign-off's
+set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_SETUP_MARGIN)
 repair_timing_helper -setup
 
-# On extracted wires only real hold misses are mended, with the hold cells
-# freed as in the clock tree step. The flow extracts one RC corner and times
-# the fast corner on it, so it reads hold a few ps better than sign-off's
-# minimum RC, and on it the ends are aimed 5 ps past zero.
+# On these wires only real hold misses are mended, with the hold cells freed
+# as in the clock tree step. With sign-off's parasitics read, the flow's timer
+# agreed with sign-off's within 1.0 ps at the macro inputs and 2.0 ps at the
+# other ends (layout of release 1.1), so the macros keep no margin of their
+# own and every end is aimed ECO_HOLD_AIM past zero. Without the vias'
+# resistance in the extraction, sign-off found ends 1.2 ps short at FF at
+# that aim on a trial.
 if {[info exists ::env(REPAIR_HOLD_TCL)]} {
     source $::env(REPAIR_HOLD_TCL)
 }
-# The macros ask 50 ps of hold at their inputs, and sign-off read those paths
-# up to 10 ps worse than this extraction (fill data into the data macros'
-# write data, layout of 3af7372). The round keeps 10 ps more there.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_AIM)
+
+# Hold must be met on these wires, so here hold repair may take setup down to
+# zero, and setup is repaired once more after it. On a trial the margin kept
+# by hold repair left fill_id[3] 4.0 ps short of hold at sign-off, because
+# its port net also feeds a setup-critical path.
+set setup_aim $::env(HOLD_SETUP_MARGIN)
+set ::env(HOLD_SETUP_MARGIN) 0
+
+# The clock tree step's extra hold uncertainty at the macro clock pins came in
+# with the flow's SDC, and the fill inputs' later minimum delay was read
+# afresh from the constraints above
 set macro_clock_pins [get_pins {*.u_ram.u_ram/clk *.u_ram.u_regfile/wclk *.u_ram.u_regfile/rclk}]
 if {[llength $macro_clock_pins] != 13} {
     error "ECO: found [llength $macro_clock_pins] macro clock pins, expected 13"
 }
-set_clock_uncertainty -hold 18 $macro_clock_pins
-
-set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" ? 0 : 5}]
+unset_clock_uncertainty -hold $macro_clock_pins
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
@@ -108,13 +109,22 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
 
+set ::env(SETUP_SLACK_MARGIN) $setup_aim
+repair_timing_helper -setup
+set ::env(HOLD_SETUP_MARGIN) $setup_aim
+
 # Only new and resized cells move: the others are locked while the rows are
-# legalized.
+# legalized. A change of threshold alone keeps the cell's footprint, pins and
+# wires.
+proc same_footprint {old new} {
+    return [expr {[regsub {_(SL|L|R)$} $old {}] eq [regsub {_(SL|L|R)$} $new {}]}]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -131,8 +141,12 @@ foreach inst $locked {
 set moved [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before $name]} {
+        dict set moved $name 1
+        continue
+    }
+    lassign [dict get $before $name] master location
+    if {$location ne [$inst getLocation] || ![same_footprint $master [[$inst getMaster] getName]]} {
         dict set moved $name 1
     }
 }
@@ -171,6 +185,72 @@ detailed_route \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -droute_end_iter 64 \
     -verbose 1
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+# Synthesis and setup repair leave SLVT and LVT cells on paths with far more
+# slack than they need, and at SS an SLVT cell leaks about six times as much
+# as an LVT one. Each SLVT or LVT cell off the clock network whose pins keep
+# VT_RECOVERY_SLACK of setup slack takes the next higher threshold, which has
+# the same footprint and pins, and takes its own back if any path through it
+# then falls under VT_RECOVERY_FLOOR. A slower cell only adds hold slack.
+# Inside the incremental routing session the swaps took the wires of 13,924
+# nets with them, so they are made on the routed block, and every net that
+# had wires must keep them.
+proc clock_cell {inst} {
+    set name [get_full_name $inst]
+    return [expr {[string match ICG* [get_property $inst ref_name]]
+                  || [string match clkbuf* $name] || [string match clkload* $name]
+                  || [string match macro_clock* $name]}]
+}
+
+proc worst_setup_slack {inst} {
+    set worst inf
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set wired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr wired
+    }
+}
+
+set recovered [dict create]
+foreach {from to} {SL L L R} {
+    dict set recovered $from 0
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {![string match *_ASAP7_75t_$from $master] || [clock_cell $inst]} continue
+        if {[worst_setup_slack $inst] < $::env(VT_RECOVERY_SLACK)} continue
+        set higher [regsub "_$from\$" $master "_$to"]
+        if {[get_lib_cells -quiet */$higher] eq ""} continue
+        replace_cell [get_full_name $inst] $higher
+        if {[worst_setup_slack $inst] < $::env(VT_RECOVERY_FLOOR)} {
+            replace_cell [get_full_name $inst] $master
+        } else {
+            dict incr recovered $from
+        }
+    }
+}
+puts "ECO: [dict get $recovered SL] SLVT cells to LVT, [dict get $recovered L] LVT cells to RVT"
+
+set still_wired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr still_wired
+    }
+}
+if {$still_wired != $wired} {
+    error "ECO: [expr {$wired - $still_wired}] nets lost their wires in the threshold recovery"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -117,22 +117,135 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
-set arrivals [dict get [::clock_arrival::sinks clk_l2] slow]
-set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+# ------------------------------------------------------------------------------
+# Leaf buffers of few sinks and clock gates
+# ------------------------------------------------------------------------------
+# The tree builder drives a leaf of one to eleven sinks, most of them clock
+# gates below the root gate, with the same BUFx10 to BUFx16f cells as a full
+# leaf, and sizes the clock gates up to ICGx8DC, many of them SLVT. Below the
+# root gate these toggle in most cycles: in release 1.2 the 61 leaves that fed
+# clock gates took 0.43 mW, 8% of the standard cells' power, and SLVT leaks
+# about six times as much as LVT at SS. Each such buffer and each clock gate
+# is given the least leaky and smallest cell, of its own size or smaller and
+# its own threshold or higher, that moves no sink's arrival by more than 2 ps
+# at the slow corner and keeps the slew at its sinks within 60 ps there
+# (about 40 ps at the typical one, whose limit is 60). A change of cell leaves
+# the wires as they are, so the placement's parasitics are estimated once.
+set leaf_sizes     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_sizes     {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set thresholds     {R L SL}
+set leaf_sinks_max 11
+set leaf_shift_max 2.0
+set leaf_slew_max  60.0
+
+proc sink_state {pins} {
+    set state {}
+    foreach pin $pins {
+        lappend state [get_property $pin arrival_max] [get_property $pin slew_max]
+    }
+    return $state
+}
+
+proc state_fits {before after shift_max slew_max} {
+    foreach {arrival slew} $before {new_arrival new_slew} $after {
+        if {abs($new_arrival - $arrival) > $shift_max || $new_slew > max($slew_max, $slew)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Cells to try, least leaky first, then smallest first
+proc smaller_cells {master sizes thresholds} {
+    if {![regexp {^([^_]+)_ASAP7_75t_(SL|L|R)$} $master -> size threshold]} {
+        return {}
+    }
+    set size_index [lsearch -exact $sizes $size]
+    set threshold_index [lsearch -exact $thresholds $threshold]
+    if {$size_index < 0} {
+        return {}
+    }
+    set cells {}
+    foreach vt [lrange $thresholds 0 $threshold_index] {
+        foreach candidate [lrange $sizes 0 $size_index] {
+            set cell ${candidate}_ASAP7_75t_$vt
+            if {$cell ne $master && [get_lib_cells -quiet */$cell] ne ""} {
+                lappend cells $cell
+            }
+        }
+    }
+    return $cells
+}
+
+set clock_cells_sized 0
+set clock_cells_tried 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set is_gate [string match ICG* $master]
+    if {!$is_gate && (![string match clkbuf* [$inst getName]] || [cell_kind $inst] ne "buffer")} continue
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[cell_kind [$iterm getInst]] in {buffer inverter}} {
+            set drives_tree 1
+        }
+        lappend sinks [sta_pin $iterm]
+    }
+    if {[llength $sinks] == 0} continue
+    if {!$is_gate && ($drives_tree || [llength $sinks] > $leaf_sinks_max)} continue
+    set candidates [smaller_cells $master [expr {$is_gate ? $gate_sizes : $leaf_sizes}] $thresholds]
+    if {![llength $candidates]} continue
+    incr clock_cells_tried
+    set before [sink_state $sinks]
+    set kept $master
+    foreach candidate $candidates {
+        replace_cell [$inst getName] $candidate
+        if {[state_fits $before [sink_state $sinks] $leaf_shift_max $leaf_slew_max]} {
+            set kept $candidate
+            break
+        }
+    }
+    if {$kept eq $master} {
+        replace_cell [$inst getName] $master
+    } else {
+        incr clock_cells_sized
+    }
+}
+estimate_parasitics -placement
+puts "Clock cells: $clock_cells_sized of $clock_cells_tried leaf buffers and clock gates made smaller or less leaky"
+
+set mean_arrivals [dict create]
+dict for {corner arrivals} [::clock_arrival::sinks clk_l2] {
+    dict set mean_arrivals $corner [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+set mean_arrival [dict get $mean_arrivals slow]
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pins, of the size of the
-# nearest leaf buffer but no smaller than BUFx4f, so that it is clocked 20 ps
-# ahead of the registers' mean. Setup into the macros has far more slack than hold, and their read
-# paths gain what their inputs lose. The buffer is fed from the net of the
-# tree, within 60 um of the pins, whose arrival fits best. A first guess takes
-# one leaf stage for the buffer and its wire, and up to three passes correct
-# by what the one before missed.
-set early_by    20.0
-set feed_reach  [expr {60.0 * $dbu}]
-set macro_aim   [expr {$mean_arrival - $early_by}]
+# Each macro gets a buffer of its own beside its clock pins, so that it is
+# clocked 20 ps ahead of the registers' mean. Setup into the macros has far
+# more slack than hold, and their read paths gain what their inputs lose. The
+# buffer is fed from the net of the tree, within 60 um of the pins, whose
+# arrival fits best. A first guess takes one leaf stage for the buffer and its
+# wire, and up to three passes correct by what the one before missed.
+set early_by        20.0
+set feed_reach      [expr {60.0 * $dbu}]
+set macro_aim       [expr {$mean_arrival - $early_by}]
+
+# The filter macro's write data holds the block's worst setup path (from the
+# training turn pointer, +31.9 ps at SS in release 1.2, with the macro 15.9 ps
+# ahead), so it is aimed at the registers' mean
+set filter_aim      $mean_arrival
+
+proc aim_of {macro} {
+    upvar macro_aim macro_aim filter_aim filter_aim
+    return [expr {[string match *u_filter* $macro] ? $filter_aim : $macro_aim}]
+}
+set macro_tolerance 5.0
 
 # The buffer's input and its wire from the feed delay every register below the
 # feed too. A wire of 60 um on a BUFx4f net made 133 registers 25 ps late, a
@@ -221,6 +334,35 @@ proc place_feed {input ranked tries limit} {
     return 0.0
 }
 
+# The nets of the tree arrive in steps of one buffer stage, so the size of the
+# macro's buffer trims what the feed leaves. A tag loads its buffer with two
+# clock pins of 25 fF, twice a data macro's load. On the placement of 13c46e6,
+# a BUFx4f took 112 ps there and drove the pins at 145 ps of slew (92 ps at
+# the typical corner), and the tags were clocked 10 to 21 ps after the mean. Of
+# the sizes that keep the slew at the pins within 75 ps at the slow corner
+# (about 48 ps at the typical one), the one whose arrival is nearest the aim
+# is taken.
+set buffer_sizes {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set slew_limit   75.0
+
+proc size_buffer {buffer pin aim sizes limit} {
+    set flavour [regsub {^BUFx[^_]+_} [[$buffer getMaster] getName] {}]
+    set best {}
+    foreach size $sizes {
+        replace_cell [$buffer getName] ${size}_$flavour
+        estimate_parasitics -placement
+        if {[get_property $pin slew_max] > $limit} continue
+        set miss [expr {abs([slow_arrival $pin] - $aim)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss ${size}_$flavour]
+        }
+    }
+    if {![llength $best]} {
+        error "post_cts.tcl: no buffer size keeps the clock slew at [get_full_name $pin] within $limit ps"
+    }
+    replace_cell [$buffer getName] [lindex $best 1]
+}
+
 set by_macro [dict create]
 foreach entry $::macro_clock_pins {
     dict lappend by_macro [[[lindex $entry 0] getInst] getName] $entry
@@ -249,7 +391,7 @@ dict for {macro entries} $by_macro {
     set leaf_buffer [[driver_of $nearest] getInst]
     set leaf_stage [expr {[slow_arrival [sta_pin [driver_of $nearest]]]
                           - [slow_arrival [sta_pin [driver_of [input_net $leaf_buffer]]]]}]
-    set feed [best_feed $nets $pin_x $pin_y $feed_reach [expr {$macro_aim - $leaf_stage}]]
+    set feed [best_feed $nets $pin_x $pin_y $feed_reach [expr {[aim_of $macro] - $leaf_stage}]]
     if {$feed eq "NULL"} {
         set feed [input_net $leaf_buffer]
     }
@@ -260,8 +402,7 @@ dict for {macro entries} $by_macro {
         $macro_pin connect $feed
         lappend pins [sta_pin $macro_pin]
     }
-    # A BUFx2 copy drove a tag's two clock pins at 383 ps, over the slew limit
-    set buffer_cell [regsub {^BUFx[23]_} [[$leaf_buffer getMaster] getName] BUFx4f_]
+    set buffer_cell [regsub {^BUFx[^_]+_} [[$leaf_buffer getMaster] getName] [lindex $buffer_sizes 0]_]
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
         -buffer_name macro_clock -net_name macro_clock]
@@ -273,20 +414,47 @@ for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
     dict for {macro entries} $by_macro {
         lassign [dict get $macro_buffers $macro] buffer nets pin_x pin_y
-        set miss [expr {[slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]] - $macro_aim}]
-        if {abs($miss) < 10.0 && [dict exists $feed_delays $macro]} continue
+        set pin [sta_pin [lindex [lindex $entries 0] 0]]
+        set miss [expr {[slow_arrival $pin] - [aim_of $macro]}]
+        if {abs($miss) < $macro_tolerance && [dict exists $feed_delays $macro]} continue
         set input [input_of $buffer]
         set feed_pin [sta_pin [driver_of [$input getNet]]]
         set ranked [ranked_feeds $nets $pin_x $pin_y $feed_reach [expr {[slow_arrival $feed_pin] - $miss}]]
         dict set feed_delays $macro [place_feed $input $ranked $feed_tries $feed_load_limit]
+        size_buffer $buffer $pin [aim_of $macro] $buffer_sizes $slew_limit
     }
+}
+
+# The size taken last changes the load on the feed, so the delay below it is
+# measured again.
+dict for {macro entries} $by_macro {
+    set input [input_of [lindex [dict get $macro_buffers $macro] 0]]
+    dict set feed_delays $macro [load_delay $input [$input getNet]]
 }
 
 estimate_parasitics -placement
 dict for {macro entries} $by_macro {
-    set arrival [slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]]
-    puts [format "Macro clock: %s at %.1f ps, %+.1f ps from the registers' mean, %.1f ps added below its feed" \
-        $macro $arrival [expr {$arrival - $mean_arrival}] [dict get $feed_delays $macro]]
+    set pin [sta_pin [lindex [lindex $entries 0] 0]]
+    set arrival [slow_arrival $pin]
+    puts [format "Macro clock: %s at %.1f ps, %+.1f ps from the registers' mean, %+.1f ps at the fast corner, %.1f ps added below its feed, %s at %.1f ps of slew" \
+        $macro $arrival [expr {$arrival - $mean_arrival}] [expr {[arrival $pin fast] - [dict get $mean_arrivals fast]}] \
+        [dict get $feed_delays $macro] [[[lindex [dict get $macro_buffers $macro] 0] getMaster] getName] \
+        [get_property $pin slew_max]]
+}
+
+# The specification allows a macro's clock up to 40 ps ahead of the
+# registers' mean, and a late one costs hold cells at each of its inputs
+dict for {macro entries} $by_macro {
+    set offset [expr {[slow_arrival [sta_pin [lindex [lindex $entries 0] 0]]] - $mean_arrival}]
+    if {$offset < -40.0 || $offset > 5.0} {
+        error [format "post_cts.tcl: %s is clocked %+.1f ps from the registers' mean, outside -40 to +5 ps" $macro $offset]
+    }
+}
+
+# The buffers keep their sizes from here on, since a later repair that
+# resized them moved the data macros' clocks in release 1.2
+dict for {macro entries} $by_macro {
+    set_dont_touch [get_cells [[lindex [dict get $macro_buffers $macro] 0] getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -419,7 +587,7 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -528,7 +696,7 @@ set removed_total 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {[cell_kind $inst] ni {buffer inverter}} continue
+        if {[cell_kind $inst] ni {buffer inverter} || [string match spare_* [$inst getName]]} continue
         set net [output_net $inst]
         if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
         odb::dbInst_destroy $inst
@@ -550,11 +718,44 @@ if {[info exists ::env(REPAIR_HOLD_TCL)]} {
 estimate_parasitics -placement
 repair_timing_helper -setup
 
+# ------------------------------------------------------------------------------
+# Hold margin by end class
+# ------------------------------------------------------------------------------
+# Every end is repaired to no margin but the macro inputs. On the placement's
+# wires the flow reads hold into the data macros 5.9 ps better than sign-off's
+# extraction of the routed block at the median, and up to 19.5 ps (99th
+# percentile of the ends within 25 ps, layout of release 1.1). The margin
+# covers the median, and global routing and the ECO round mend the rest on
+# their own wires: on one placement, the layout ended with 833 hold cells at
+# macro inputs at a margin of 15 ps, and with 358 at 6 ps. The pin uncertainty is written into this
+# step's SDC, so global routing keeps it.
+set macro_clock_pins [get_pins {*.u_ram.u_ram/clk *.u_ram.u_regfile/wclk *.u_ram.u_regfile/rclk}]
+if {[llength $macro_clock_pins] != 13} {
+    error "post_cts.tcl: found [llength $macro_clock_pins] macro clock pins, expected 13"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(MACRO_HOLD_MARGIN)}] $macro_clock_pins
+
+# The fill data inputs go the other way: the placement's wires read them
+# 4.2 ps worse than sign-off at the median, and global routing's 10.7 ps, so
+# their minimum input delay is taken 4 ps later here, and in global routing
+# through this step's SDC. The ECO round reads the constraints afresh.
+set_input_delay {*}[at_mean_arrival clk_l2] -min 4.0 [get_ports fill_data*]
+
 # The hold cells (HB) fall under the platform's bar on small cells. They give
 # more delay for their area than buffers, so they are freed for hold alone.
-unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells */HB*]
+# A hold cell that drives write data into two data macros can break their
+# transition limit, and the global routing stage's slew repair then sized 21
+# of them up to buffers, which took about 45 ps of hold from each of 42 macro
+# inputs (release 1.1). Slew is therefore repaired here, and hold once more.
+proc repair_hold_ends {} {
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing_helper -hold
+    set_dont_use [get_lib_cells */HB*]
+}
+
+repair_hold_ends
+repair_design_helper
+repair_hold_ends
 
 detailed_placement
 check_placement -verbose

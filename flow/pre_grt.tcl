@@ -37,10 +37,13 @@ if {$category ne "NULL"} {
 # ------------------------------------------------------------------------------
 # Hold margin
 # ------------------------------------------------------------------------------
-# The clock tree step left 4 ps in hand, so on global routes only real misses
-# are mended. A margin just under zero stops the repair from padding every end
-# that meets hold narrowly, which added over 1,000 cells at 5 ps.
-set ::env(HOLD_SLACK_MARGIN) -1
+# The clock tree step left no margin, and the ECO round mends hold on
+# parasitics extracted as sign-off extracts them, so global routing mends only
+# the ends that miss by more than 5 ps. Its estimate read the fill inputs
+# 10.7 ps and the other register inputs 3.9 ps worse than sign-off at the
+# median (layout of release 1.1), and at -1 ps it added 490 to 944 cells on
+# trials of the RTL of release 1.3.
+set ::env(HOLD_SLACK_MARGIN) -5
 
 # Options of the router's own that hold the repair to ends that miss
 if {[info exists ::env(REPAIR_HOLD_TCL)]} {
