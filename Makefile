@@ -153,11 +153,40 @@ checks:
 	$(call run_check,final_layout,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --platform $(PNR_PLATFORM))
 	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
 	$(call run_check,pin_table,$(MAKE) -s pin-table-case)
+	$(call run_check,cell_classes,$(MAKE) -s cell-classes-case && $(PYTHON) checks/cell_classes.py $(FINAL_NETLIST) --max-hold-cells $(MAX_HOLD_CELLS) --max-cells $(MAX_CELLS))
 	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
 	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))
 	$(call run_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(FINAL_NETLIST))
+	$(call run_check,bench_probes,$(MAKE) -s sim-bench-probes)
+	$(call run_check,equivalence,$(MAKE) -s routed-equivalence ROUTED_NETLIST=$(FINAL_NETLIST))
+	$(call run_check,capture_equivalence,$(MAKE) -s capture-equivalence capture-equivalence-bad CAPTURE_NETLIST=$(FINAL_NETLIST))
 	$(call run_check,idle_power,$(MAKE) -s sim-activity SIM_NETLIST=$(FINAL_NETLIST) && NETLIST=$(FINAL_NETLIST) SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc IDLE_VCD=build/checks/activity/idle.vcd WORKLOAD_VCD=build/checks/activity/workload.vcd sta -no_init -no_splash -exit checks/idle_power.tcl)
 	@cat $(CHECK_LOG); ! grep -q '^FAIL' $(CHECK_LOG)
+
+# ------------------------------------------------------------------------------
+# Cells by class
+# ------------------------------------------------------------------------------
+# Hold cells, and standard cells without spare, fill, tap and decap cells, of
+# the routed block. The case holds five hold cells and fourteen cells and
+# must fail bounds of four and thirteen.
+MAX_HOLD_CELLS = 2400
+MAX_CELLS      = 54600
+
+.PHONY: cell-classes-case power-classes
+cell-classes-case:
+	! $(PYTHON) checks/cell_classes.py tests/cases/cell_classes/hold_heavy.v --max-hold-cells 4 --max-cells 13 > build/checks/cell_classes_case.txt
+	grep -qx 'FAIL hold cells 5 (at most 4)' build/checks/cell_classes_case.txt
+	grep -qx 'FAIL standard cells in the block 14 (at most 13)' build/checks/cell_classes_case.txt
+
+# Workload power by class from sign-off's power report of the final layout,
+# and the cases of a file that lists an unknown instance and of a sum that
+# misses sign-off's total
+POWER_SIGNOFF ?= build/signoff/tours_ipb
+
+power-classes:
+	! $(PYTHON) checks/power_classes.py tests/cases/power_classes/unclassed tests/cases/cell_classes/hold_heavy.v --flop-power tests/cases/power_classes/flop_power.tsv > /dev/null 2>&1
+	! $(PYTHON) checks/power_classes.py tests/cases/power_classes/sum_off tests/cases/cell_classes/hold_heavy.v --flop-power tests/cases/power_classes/flop_power.tsv > /dev/null 2>&1
+	$(PYTHON) checks/power_classes.py $(POWER_SIGNOFF) $(FINAL_NETLIST) --work build/checks/power_classes --gates 10 --csv build/checks/power_classes.csv
 
 # ------------------------------------------------------------------------------
 # Pins held to release 1.2
@@ -198,6 +227,8 @@ signoff: pnr-final views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	$(MAKE) checks > build/checks_release.log 2>&1 || status=1; \
 	wait $$release || status=1; \
+	$(MAKE) power-classes > build/power_classes.log 2>&1 || status=1; \
 	tail -n 3 build/signoff_release.log; \
 	tail -n 20 build/checks_release.log; \
+	tail -n 40 build/power_classes.log; \
 	exit $$status
