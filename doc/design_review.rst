@@ -693,3 +693,172 @@ an up and a down that cancel on the freed word, a hit or an arrival in a
 turn, the spread rate of about 2 decisions in 8 with the value 2, the
 initialization sweep, a clk_l2 reset and a pclk reset alone in mid-stream,
 probes and thresholds at a turn, and the counters' relations.
+
+Area and power recovery (release 1.3)
+=====================================
+
+Release 1.3 lays the block out again with the training turns in its RTL, and
+recovers area and power. Its plan covered the causes found, a hold margin for
+each class of end, the spare cells and a check of the capture mode. The plan
+was reviewed before the first full layout of the release by a reviewer with no
+part in it, who worked cases through it: the commonest ends first, then hold
+at FF with every macro early and late, scan shift and capture. The reviewer
+read the plan and the flow scripts and ran no layout, so a figure given as
+"about" is the reviewer's arithmetic. The other figures come from the release
+run of release 1.2 and from the measurements and trial layouts in the run
+record "Area and Power Recovery". The table below gives the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release 1.2's worst setup path at SS, +31.9 ps, runs from
+       ``turn_pointer[1]`` into the filter macro's write data, so setup into
+       that macro is not ample as the plan assumed. The filter macro was
+       clocked 15.9 ps early in release 1.2 (run record "Port Register
+       Skew"), and the plan's common aim of 20 ps early leaves about
+       27.8 ps, or 7.8 ps at the 40 ps that the specification allows.
+     - high
+     - The filter macro is aimed at the registers' mean. The data and tag
+       macros keep the aim of 20 ps ahead of the mean.
+     - sign-off slack, func at SS, release run of release 1.3
+   * - L2
+     - The plan's trial read 5.25 mW against the goal of 4.8386 mW,
+       0.41 mW over and 0.16 mW more than release 1.2. Removing 1,670 hold
+       cells saves about 0.025 mW, and no other change in the plan had a
+       measured effect on power.
+     - high
+     - The trial's power was split by class of cell. Leakage had risen from
+       0.35 to 0.49 mW with the SLVT and LVT cells that repair adds, so the
+       routed block now takes the next higher threshold on each cell off the
+       clock network with 60 ps of setup slack, kept only where every path
+       through it keeps 45 ps. On a trial this moved 1,976 cells from SLVT to
+       LVT and 5,647 from LVT to RVT, and leakage fell to 0.24 mW. Leaf clock
+       buffers and clock gates are resized (L3), and the macro hold margin is
+       lower (L7).
+     - sign-off power and the goal ``standard_cell_power_mw``
+   * - L3
+     - Release 1.2's clock slew at TT was 56.9 ps against the limit of
+       60 ps, while the flow times only SS and FF. Smaller tree buffers raise
+       leaf slew or add buffers, and a longer insertion delay costs hold at
+       links between leaves through the derate, about 3 ps for 30 ps more at
+       FF.
+     - high
+     - Only leaf buffers with at most 11 sinks and clock gates are resized,
+       never the trunk. Each takes the least leaky, smallest cell that keeps
+       its sinks' slew within 60 ps at SS (about 40 ps at TT) and moves no
+       sink's arrival by more than 2 ps.
+     - sign-off clocks (clock slew at TT, port register skew), release run
+       of release 1.3
+   * - L4
+     - The ECO round mended ends below +5 ps on the router's extraction,
+       while the largest gap to sign-off was 6.7 ps at scan links and 6.4 ps
+       at other register inputs. A scan link left at +5.5 ps then reads
+       -1.2 ps at sign-off.
+     - medium
+     - The ECO round reads parasitics extracted from the routed DEF with the
+       platform's rules and vias' resistance, as the hand-off SPEF is
+       extracted, and its SPEF equals sign-off's. Its aim of 2 ps covers the
+       timer difference of at most 2.1 ps.
+     - sign-off slack, hold at FF, release run of release 1.3
+   * - L5
+     - A hold-only repair kept 20 ps of setup on the flow's view, which
+       protects release 1.2's +31.9 ps only where the flow reads setup at
+       least 12 ps worse than sign-off. On the ECO round's extracted wires a
+       hold cell can leave a path at about 23 ps, and the round's setup
+       repair aimed at 0 ps. The plan's trial ended at +28.4 ps.
+     - medium
+     - Hold-only repairs at the clock tree step keep 35 ps of setup. The ECO
+       round times sign-off's extraction (L4), aims its setup repair at
+       35 ps and runs it again after the last hold repair. Threshold recovery keeps 45 ps on every
+       path through a changed cell, because a floor of 25 ps left sign-off
+       setup at +18.4 ps on a trial.
+     - sign-off slack, func at SS, against release 1.2's +31.9 ps, release
+       run of release 1.3
+   * - L6
+     - The plan's trial left 60 hold cells under the target of 2,400 and 26
+       standard cells under 54,600, and every change after it adds cells.
+       One more hold cell on 4% of the 1,514 macro inputs, or 27 more tree or
+       repair buffers, fails a target.
+     - medium
+     - A trial with the full settings ran before the release layout and gave
+       2,161 hold cells and 54,285 standard cells. The release layout's
+       counts are checked against both bounds.
+     - own check cell_classes (make checks)
+   * - L7
+     - The extra hold uncertainty at the macro clock pins reaches all 1,514
+       macro inputs, while the gap had been measured only at the 1,024 data
+       macro write-data inputs. At the ECO round the margin of 15 ps lay
+       6.9 ps over the largest gap of 8.1 ps, so ends between the two got
+       cells that sign-off does not need.
+     - low
+     - The tag and filter inputs were measured too, with the placement
+       estimate 4.9 ps optimistic at the median and 9.6 ps at 90%. The
+       margin at the clock tree step and global routing is 6 ps, the data
+       macros' median, in place of 15 ps. The ECO round, on sign-off's
+       parasitics, aims at 2 ps at every end.
+     - sign-off slack, hold at FF, macro input hold cells in own check
+       cell_classes (make checks)
+   * - L8
+     - Placement wires read fill data inputs 4.2 ps pessimistic at the
+       median, so the clock tree step's repair to 0 ps mended ends that meet
+       hold at sign-off (589 fill cells on the plan's trial against 507 in
+       release 1.2). The plan said that no end is padded, while its own case on
+       ``fill_id[4]`` had hold cells that delayed another load of that net by
+       56 ps.
+     - low
+     - The fill data inputs' minimum input delay is taken 4 ps later at the
+       clock tree step and global routing, and global routing mends only
+       ends that miss by more than 5 ps. The plan now says that hold
+       repair mends only ends that miss its aim, but that a cell added on a
+       shared net delays every load of that net.
+     - sign-off slack, hold at FF, fill data hold cells in own check
+       cell_classes (make checks)
+   * - L9
+     - The clock tree step printed each macro's clock offset and went on.
+       The same aim and feed left the tags 4.1 to 52.5 ps late at sign-off in
+       release 1.1 (run record "Port Register Skew"), and a repeat at about
+       30 ps at SS needs about one more hold cell at each of the 416 tag
+       inputs, over the 60 hold cells to spare.
+     - medium
+     - The clock tree step fails when a macro lies outside -40 to +5 ps of
+       the registers' mean at SS. The late tags came from a BUFx4f copy that
+       drove a tag's two 25 fF clock pins at 145 ps slew, so the macro clock
+       buffers are sized from BUFx4f to BUFx16f for the aim and then kept.
+       The offsets at sign-off are in the run record "Area and Power
+       Recovery".
+     - the clock tree step, sign-off clocks, release run of release 1.3
+   * - L10
+     - The spare ICGx1 of the filter group would drive the ten age flops of
+       the T1 fix at about 62 ps slew at TT, over the limit of 60 ps. The
+       group's BUFx2 cells would add a stage that the balanced tree lacks,
+       and the fix did not give its clock source.
+     - medium
+     - The filter group holds an ICGx3 in place of the ICGx1 and two
+       BUFx4f, 75 cells of the 419 spares. The T1 fix itself, its clock
+       source and its timing at TT belong to its own ECO.
+     - spare cell count of the release run of release 1.3
+   * - L11
+     - The scan reorder counts a lead of 10 ps as free, but a link between a
+       flop on the free branch and one on a gated branch splits at the clock
+       root, where the derate costs about 13.6 ps at FF, 3.6 ps more than a
+       link within one leaf. Such links become hold ends that need cells.
+     - low
+     - None. The scan-link hold cells of the release layout are counted and
+       listed.
+     - own check cell_classes (make checks)
+
+The reviewer's other cases held against the plan: the data macros' write-data
+inputs through the clock tree step, global routing and the ECO round, the fill
+data inputs at the ECO round, hold cells resized by the slew repair of global
+routing, macros 40 ps early with hold from their outputs at FF, tags 53 ps late
+with setup through the hit decision, and ``fill_id[4]`` at the clock tree step.
+Scan shift, capture and the coverage of the capture proof, the spare cells at
+sign-off, the sums behind the spare groups, the hold-cell counts and the power
+goal, idle power and the hand-off SDC views also passed.

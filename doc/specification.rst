@@ -16,11 +16,11 @@ produced unused prefetches.
 
 The block is implemented flat, as one level with top module ``tours_ipb``, on
 ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds nine SRAM
-macros and about 51,200 cells after placement, which the clock tree and hold
-repair take to about 56,300 (section 11.1). The functional ECO of release
-1.2 adds 243 cells to the routed block. The ports, registers, counters and
-every rule that is visible at them are given in the document "Tours-IPB Ports
-and Registers".
+macros and about 51,600 cells after placement, which the clock tree and hold
+repair take to about 54,400 in release 1.3 (section 11.1), besides 419 spare
+cells. The ports, registers, counters
+and every rule that is visible at them are given in the document "Tours-IPB
+Ports and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
 from a sign-off report, a review or a failing test. The table below lists the
@@ -73,6 +73,12 @@ changes since then and the reason for each.
        as released, because with every word cache entry dirty and every
        candidate missing the cache no entry was written back and the loss
        of updates had no bound
+   * - release 1.3 (``13c46e6``)
+     - the patch of release 1.2's functional ECO, the training turns in the
+       filter and counter 20 (section 6.4), is now part of ``rtl/``, so
+       ``rtl/`` holds release 1.2's function. Release 1.3 lays the
+       block out again from ``rtl/`` to recover area and power, and a layout
+       is made from ``rtl/`` alone.
 
 
 Design Overview
@@ -1113,24 +1119,72 @@ path loses the insertion delay of the tree, so the idle detector sits beside
 the root gate. Every gate is transparent when ``scan_en`` or ``scan_mode`` is 1.
 
 The root gate adds insertion delay to the gated branch, so the tree must balance
-the free and gated branches to within 30 ps at the port registers. The macro
-clock pins may be taken up to 40 ps early, since setup into them has about
-900 ps to spare.
+the free and gated branches to within 30 ps at the port registers.
 
 Each macro is clocked through a buffer of its own beside its clock pins. The
-buffer is fed from the net of the register tree, within 60 um of the pins,
-whose arrival puts the macro nearest to 20 ps ahead of the registers' mean.
-The buffer's input and its wire from the feed delay every register below the
-feed too, so a feed that delays those registers by more than 8 ps is passed
-over, and among the others the feed with the least sum of that delay and its
-miss of the aim is taken.
+table below gives the aim of each macro's clock against the mean clock arrival
+of the registers at SS. A macro clocked ahead of the registers gains hold at
+each of its inputs, which need about 50 ps of hold each, and its read paths
+gain what its inputs lose.
 
-The aim is not reached for every macro. On the layout of ``f0b2ab5``, read at
-SS with sign-off's parasitics, the data macros were clocked 9.0 to 39.6 ps
-ahead of the registers' mean and the filter macro 15.9 ps ahead, but the tag
-macros 4.1 to 52.5 ps after it (run record "Port Register Skew"). Why the feeds
-near the tag macros arrive late was not traced. Setup and hold through the tag
-macros are met at sign-off.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Macros
+     - Aim at SS
+     - Reason
+   * - data and tag macros
+     - 20 ps ahead of the registers' mean
+     - hold at their inputs, since no input path into them is near its
+       setup limit
+   * - filter macro
+     - at the registers' mean
+     - Its write data ends the block's worst setup path, from the turn
+       pointer, which had +31.9 ps at SS in release 1.2 (run record "Release
+       1.2") with the macro clocked 15.9 ps ahead (run record "Port Register
+       Skew"). An earlier clock takes from that path one for one.
+
+The buffer is fed from the net of the register tree, within 60 um of the pins,
+whose arrival puts the macro nearest its aim. The buffer's input and its wire
+from the feed delay every register below the feed too, so a feed that delays
+those registers by more than 8 ps is passed over, and among the others the
+feed with the least sum of that delay and its miss of the aim is taken. The
+nets of the tree arrive in steps of one buffer stage, and the buffer's size
+trims what the feed leaves. Of the sizes BUFx4f to BUFx16f that keep the slew
+at the macro's clock pins within 75 ps at SS (about 48 ps at TT), the one
+whose arrival is nearest the aim is taken.
+
+The clock tree step fails when a macro is clocked more than 40 ps ahead of the
+registers' mean or more than 5 ps after it at SS, read on the placement's
+wires, because a late macro needs a hold cell at each of its inputs (case L9 of
+"Tours-IPB Design Review"). The buffers are then marked dont_touch and keep
+their sizes to the end of the flow, since a later repair that resized them
+moved the data macros' clocks in release 1.2.
+
+In releases 1.1 and 1.2 the buffer copied the size of the nearest leaf buffer,
+raised to BUFx4f when smaller, and the tag macros were clocked 4.1 to 52.5 ps
+after the registers' mean at SS (run record "Port Register Skew"). A tag loads
+its buffer with two clock pins of 25 fF, twice a data macro's load. With that
+rule a BUFx4f took 112 ps at a tag and drove its pins at 145 ps of slew at SS
+(92 ps at TT), on the placement of ``13c46e6`` (run record "Area and Power
+Recovery"). Sign-off's clock slew check does not reach macro pins, so the
+slow edge went unreported.
+
+After the tree is built, the leaf buffers that drive at most 11 clock pins and
+no other tree buffer, and the clock gates, are made smaller or less leaky.
+Each takes the least leaky and then the smallest cell, of its own size or
+smaller and its own threshold or higher, that moves no sink's arrival by more
+than 2 ps at SS and keeps the slew at its sinks within 60 ps at SS (about
+40 ps at TT, where the limit is 60 ps). The tree builder drives such a leaf,
+most often a few clock gates below the root gate, with the BUFx10 to BUFx16f
+cells of a full leaf, and sizes clock gates up to ICGx8DC, many of them SLVT.
+In release 1.2 the branch below the root gate, open for 83% of the workload
+run, took 1.72 mW, a third of the standard cells' power, and the 61 small
+leaves that fed clock gates took 0.43 mW of it (run record "Area and Power
+Recovery"). The trunk keeps its cells, because the clock slew at TT was
+already 56.9 ps against the limit of 60 ps in the sign-off run of release 1.2,
+and the flow times SS and FF only.
 
 
 Timing Budget
@@ -1187,6 +1241,167 @@ share one cycle, about 240 ps of macro time and 350 ps of logic, well inside
 each address buffered to 24 loads. Each macro input needs about 50 ps of hold
 at the fast corner, so the channels and the tag and filter surroundings keep
 room for hold buffers.
+
+Hold margins
+------------
+
+Hold is repaired at three steps, each on its own wires: after the clock tree
+on the placement's estimate, at global routing on its estimate, and in the
+ECO round on the routed block's extraction. Sign-off extracts the routed block
+afresh and times FF in a session of its own. Each step's margin covers about
+the median of what its wires read better than sign-off's for each class of
+end, and leaves the tail to the next step, whose wires come closer. A repair
+mends only ends that miss its aim, but a cell that it adds on a shared net
+delays every load of that net. The trials named in this section are the trial
+layouts of release 1.3 in the run record "Area and Power Recovery".
+
+The table below gives the difference of the flow's hold slack from sign-off's
+at FF, at the median and the 90th percentile of the ends within 25 ps of a
+miss, measured on the routed layout of release 1.1 (run record "Area and Power
+Recovery"), and the margin to which each step repairs. A positive difference
+means that the step reads hold better than sign-off. The differences at macro
+inputs rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 22 22
+
+   * - Step and wires
+     - End class
+     - Difference, median and 90% (ps)
+     - Margin (ps)
+   * - clock tree step, placement estimate
+     - data macro write data
+     - +5.9, +13.0
+     - 6
+   * -
+     - tag and filter macro inputs
+     - +4.9, +9.6
+     - 6
+   * -
+     - scan links
+     - +0.4, +2.5
+     - 0
+   * -
+     - fill data inputs
+     - -4.2, +5.3
+     - -4
+   * -
+     - other register inputs
+     - +2.1, +6.8
+     - 0
+   * - global routing, its estimate
+     - data macro write data
+     - +4.6, +10.3
+     - 1
+   * -
+     - tag and filter macro inputs
+     - not measured
+     - 1
+   * -
+     - scan links
+     - +0.3, +3.5
+     - -5
+   * -
+     - fill data inputs
+     - -10.7, -7.6
+     - -9
+   * -
+     - other register inputs
+     - -3.9, +7.5
+     - -5
+   * - ECO round, extracted as sign-off extracts
+     - every end
+     - at most 2.1 either way
+     - 2
+
+The margins follow from the differences as below.
+
+* Clock tree step, ends other than macro inputs. The margin is 0 ps.
+  Releases 1.0 to 1.2 repaired all ends to 10 ps, which padded the scan
+  links, whose difference is small. Scan links held 2,945 of the 4,010 hold
+  cells of release 1.1 (run record "Area and Power Recovery").
+* Clock tree step, macro inputs. The macro inputs keep 6 ps more, the data
+  macros' median, as hold uncertainty of 14 ps in place of 8 ps at the 13
+  macro clock pins. The step's SDC carries it into global routing. On one
+  trial placement the layout ended with 833 hold cells at macro inputs at a
+  margin of 15 ps, and with 358 at 6 ps.
+* Fill data inputs. Their minimum input delay is taken 4 ps later at the
+  clock tree step and global routing, because both estimates read them
+  pessimistic. The capture register's clock grows more in the estimate than
+  that of the reference register from which the port budget counts.
+* Global routing. Only ends that miss by more than 5 ps are mended, and the
+  macro inputs keep the clock tree step's 6 ps. Its estimate reads the fill
+  inputs and the other register inputs worse than sign-off at the median,
+  and the ECO round mends the rest on sign-off's parasitics. At -1 ps the
+  stage added 490 to 944 hold cells on trials, and 169 at -5 ps in the
+  release layout.
+* ECO round. The round reads parasitics extracted from the routed DEF with
+  the platform's rules, as sign-off extracts them. The router's own
+  extraction read about 15% more capacitance, and hold into the data macros'
+  write data up to 8.1 ps better than sign-off, on the layout of release 1.1.
+  The extraction takes the vias' resistance from the platform, as the
+  hand-off SPEF does, and equals sign-off's SPEF. On sign-off's parasitics
+  the flow's timer differs from sign-off's by at most 2.1 ps, which the aim
+  of 2 ps covers. Without the vias' resistance, sign-off found ends 1.2 ps
+  short at that aim on a trial. The round drops the extra uncertainty at the
+  macro clock pins and reads the fill inputs' delay afresh.
+
+Each hold repair in the clock tree step and the ECO round is followed by a
+slew repair and a second hold repair. A hold cell that drives write data into
+two data macros can break their transition limit of 227 ps. In release 1.1
+the slew repair of global routing resized 21 such hold cells to buffers, and
+42 macro inputs lost about 45 ps of hold each (run record "Area and Power
+Recovery").
+
+Hold repair must not spend the setup of a port path, and the layout must keep
+sign-off's setup at SS no lower than release 1.2's +31.9 ps. The table below
+gives the setup aim of each step and the setup slack that its hold repair
+keeps, on the step's own wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Step
+     - Setup repair aims at
+     - Hold repair keeps
+   * - clock tree step
+     - 0 ps
+     - 35 ps (``HOLD_SETUP_MARGIN``)
+   * - global routing
+     - 0 ps
+     - 0 ps, in the same repair as setup
+   * - ECO round
+     - 35 ps, before hold repair and again after it
+     - 0 ps
+   * - threshold recovery, ECO round after detailed routing
+     - a cell with 60 ps of setup slack at its pins takes the next higher
+       threshold
+     - the change is kept only if all paths through the cell keep 45 ps
+
+The reasons are given below.
+
+* A hold-only repair at the clock tree step keeps 35 ps of setup. On a
+  trial whose hold repair could take setup down to 0 ps, hold cells on the
+  port net ``fill_id[4]`` ahead of its port buffer delayed its path to
+  ``u_core.u_fill.head_select`` by 56 ps, and sign-off's setup fell to
+  +28.4 ps.
+* Setup repair aims at 0 ps on the placement's and global routing's wires.
+  With an aim of 25 ps there, global routing resized 18,856 cells, 3,465 of
+  them up, on a trial.
+* Global routing repairs setup and hold in one call, which keeps the setup
+  aim of 0 ps. Split in two on a trial, the repair inserted 2,108 hold cells
+  where one call inserted 905 on the same clock tree.
+* The ECO round reads the parasitics that sign-off reads, so its setup repair
+  aims at 35 ps, above release 1.2's +31.9 ps. Hold must be met there, so
+  its hold repair may take setup down to 0 ps, and setup is repaired once
+  more after it. On a trial the margin kept by hold repair left
+  ``fill_id[3]`` 4.0 ps short of hold at sign-off, because its port net also
+  feeds a setup-critical path.
+* Threshold recovery keeps 45 ps, 10 ps more than the round's setup aim,
+  because a floor of 25 ps left sign-off's setup at +18.4 ps on a trial. A
+  higher threshold only adds hold slack.
 
 
 Floorplan
@@ -1301,8 +1516,13 @@ clock tree adds 927, which puts the routed block 12.0% over 50,000. Each fill
 data bit needs one hold cell, because its minimum input delay of 0 counts
 from the early arrival of the reference register while the fill register is
 captured late. A hold margin of 4 ps after the clock tree saved about 2,000
-hold cells but left sign-off hold misses into the data macros, so the margin
-is 10 ps (run record "Cells Added After Placement").
+hold cells but left sign-off hold misses into the data macros, so releases
+1.0 to 1.2 repaired all ends to 10 ps (run record "Cells Added After
+Placement"). Release 1.3 sets the margin for each class of end (section
+10.1). Its release layout (``6ac2242``) places at 51,642 standard cells and
+routes at 54,448, with 2,330 hold cells and without the 419 spare cells,
+counted by ``checks/cell_classes.py`` (run record "Area and Power
+Recovery").
 
 Macro placement
 ---------------
@@ -1436,6 +1656,303 @@ Global routing must end with no gcell edge over its derated capacity. The flow
 stops at the end of the global routing stage, and after the incremental route
 of the ECO round, when one is left.
 
+Spare cells
+-----------
+
+The base layers hold 419 spare cells in 13 groups, so that a later change can
+be made in the metal layers alone (section 11.6). The spares are RVT, which
+leaks least while a spare waits. Each group has its own tie-low and tie-high
+cell, a spare's inputs are tied to them, and its outputs are left open. Inputs
+of AND, NAND and OA cells are tied high and all others low, so that a spare
+used with fewer inputs keeps its unused pins as they are. Every input of a
+spare flop or clock gate is tied low, its clock included, so these are off the
+clock tree and off the scan chains. Every spare and both tie nets of each
+group are marked dont_touch, except the flops and clock gates, because a
+dont_touch flop stops the tree builder.
+
+The spares are created after global placement and before legalization. They
+are named ``spare_<group>_<n>``, with ``spare_<group>_tie_lo`` and
+``spare_<group>_tie_hi`` for the tie cells and ``spare_<group>_lo`` and
+``spare_<group>_hi`` for their nets. The project's cell, scan, floorplan and
+power checks leave out the cells whose names begin with ``spare_``, so the
+spares are counted apart from the block's size. A spare that a change uses is
+renamed off the prefix, so that those checks count it again.
+
+Two groups serve the fix of case T1 of "Tours-IPB Design Review", the deferral
+of held training updates (section 6.4). The filter group is centred on the
+registers of the update slots and the counters group on the cells of counter
+16, each at the nearest free place within 40 um, so both follow the
+placement. The other 11 groups stand on a 5 by 3 grid over the core, each
+moved clear of the macros by at most half a pitch, and a grid point that comes
+within 15 um of a group already placed is dropped. Every group keeps 3 um
+from the macros, so the macros' pin edges stay free for hold buffers. The
+table below gives the groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Group
+     - Place
+     - Cells
+   * - ``filter``
+     - beside the update slots of the filter
+     - 75
+   * - ``counters``
+     - beside counter 16
+     - 25
+   * - ``grid_1_0`` to ``grid_4_0``
+     - south band
+     - 4 x 29
+   * - ``grid_0_1``
+     - between the filter macro and the data row
+     - 29
+   * - ``grid_1_1``, ``grid_3_1``
+     - low-half and high-half channels
+     - 2 x 29
+   * - ``grid_1_2`` to ``grid_4_2``
+     - north band, beside and east of the tags
+     - 4 x 29
+   * - all
+     -
+     - 419
+
+The next table gives the mix of each kind of group, with the tie cells. ASAP7
+has no mux, so an AO22 with an inverter stands in for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Master
+     - ``filter``
+     - ``counters``
+     - Each grid group
+     - All
+   * - SDFHx1
+     - 12
+     - 2
+     - 2
+     - 36
+   * - ICGx1
+     -
+     - 1
+     - 1
+     - 12
+   * - ICGx3
+     - 1
+     -
+     -
+     - 1
+   * - INVx1
+     - 4
+     - 3
+     - 4
+     - 51
+   * - BUFx2
+     - 4
+     - 2
+     - 2
+     - 28
+   * - BUFx4f
+     - 2
+     -
+     -
+     - 2
+   * - NAND2x1
+     - 4
+     - 2
+     - 4
+     - 50
+   * - NOR2x1
+     - 2
+     - 2
+     - 4
+     - 48
+   * - AND2x2
+     - 6
+     - 2
+     - 1
+     - 19
+   * - AND3x1
+     - 5
+     -
+     -
+     - 5
+   * - AND4x1
+     - 3
+     -
+     -
+     - 3
+   * - OR2x2
+     - 6
+     - 2
+     - 1
+     - 19
+   * - OR3x1
+     - 2
+     -
+     -
+     - 2
+   * - AO21x1
+     - 2
+     - 1
+     - 2
+     - 25
+   * - OA21x2
+     - 2
+     - 1
+     - 2
+     - 25
+   * - AO22x1
+     -
+     -
+     - 2
+     - 22
+   * - AO221x1
+     - 6
+     - 2
+     -
+     - 8
+   * - XOR2x1
+     - 2
+     - 3
+     - 1
+     - 16
+   * - XNOR2x1
+     - 10
+     -
+     - 1
+     - 21
+   * - TIELOx1, TIEHIx1
+     - 2
+     - 2
+     - 2
+     - 26
+   * - cells
+     - 75
+     - 25
+     - 29
+     - 419
+
+A held update can be deferred without limit, because nothing ages it (section
+6.4). The fix of case T1 gives each of the two update slots a 5-bit age count.
+The count is 0 when an update enters a slot, rises by one in every cycle that
+the update waits, and moves with its update when slot 1 moves to slot 0. An
+update whose count stands at 31 leaves its slot in that cycle and is counted
+in counter 16 (training updates dropped), unless its word arrives in that
+cycle. An update deferred once then waits at most 17 + 8 = 25 cycles and is
+kept, and no update waits more than 31 cycles. Five bits is the smallest
+width that keeps an update deferred once. Counter 16 takes the loss because
+its step already carries two events a cycle, and at most two updates are lost
+in a cycle. A counter of its own would need about 34 flops, a 32-bit
+incrementer and a read path.
+
+The table below gives the cells of the fix and the group that holds them, from
+a gate-level estimate of the RTL change with the counts held inverted, as the
+counters hold theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Function
+     - Cells
+     - Group
+   * - age counts, 2 slots of 5 bits
+     - 10 SDFHx1
+     - ``filter``
+   * - incrementers, carries and sums
+     - 2 AND2x2, 2 AND3x1, 2 AND4x1, 8 XNOR2x1
+     - ``filter``
+   * - compare with 31, and the slot's valid
+     - 2 AND3x1
+     - ``filter``
+   * - next count of slot 0, from its own, slot 1's or 0
+     - 5 AO221x1, INVx1, AND2x2, NOR2x1
+     - ``filter``
+   * - next count of slot 1, from its own or 0
+     - 5 OR2x2, NAND2x1
+     - ``filter``
+   * - forced drop into the slots' valid terms
+     - 2 NAND2x1, 2 AND2x2, 2 BUFx2
+     - ``filter``
+   * - slot clock gate enabled by a drop
+     - OR3x1
+     - ``filter``
+   * - loss added to counter 16's step
+     - 2 XOR2x1, OR2x2, AO221x1
+     - ``counters``
+   * - all
+     - 51, of which 10 flops
+     -
+
+The filter group holds the 47 cells of its part, 23 more for polarity and
+hold buffers, and the cells that clock the age flops. The ten age flops need a
+clock gate of their own. An ICGx1 would drive them at about 62 ps of slew at
+TT, over the limit of 60 ps, by the kit's Liberty tables (an estimate), so the
+group holds an ICGx3 and two BUFx4f to split the load. The counters group
+holds the 4 cells of the loss count and a small general mix. The age flops
+join a scan chain by metal. The fix's clock source and its timing at TT belong
+to its own ECO.
+
+ECOs
+----
+
+A change to the routed block is a script of its own, which loads the routed
+database and sources the shared steps of ``flow/eco_steps.tcl``. The steps
+keep the released cells where and as they are, and route again only the nets
+whose pins change. They run in the order of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Action
+   * - ``begin``
+     - notes the released cells and the pins of each net, and opens
+       incremental global routing
+   * - queries
+     - find the nets to read by name and by structure from released
+       registers, clock gates and macro pins, and stop on any structure that
+       is not expected
+   * - edits
+     - add cells and scan registers on new nets, or take spare cells, and
+       move single pins
+   * - ``join_chains``
+     - puts each group of new registers on a scan chain just ahead of a
+       released register, one group to a chain
+   * - ``place_new``
+     - places each new cell at the mean place of the cells on its nets,
+       removes fill and decaps within 4 um and two rows of it, and legalizes
+       the new cells with the released cells locked
+   * - ``repair_new``
+     - marks the released cells and nets dont_touch, and repairs slew, hold
+       and setup on the new logic alone
+   * - ``route_changed``
+     - removes the wires of the nets whose pins changed, ends incremental
+       global routing, fails on any congestion marker, and runs detailed
+       routing
+   * - ``finish``
+     - fills the rows, writes the result as the flow's fill database
+       (``6_1_fill.odb``), and lists the cells that the released layout
+       lacks
+
+The flow's final stage, reports and GDS then run unchanged on that database,
+with the released database's SDC as the routed stage's SDC.
+
+A metal-only change adds no cell. It takes spare cells instead (section 11.5),
+found by group and function among the spares whose inputs are still tied and
+whose outputs are open. A spare and its tie nets are dont_touch, and a
+dont_touch cell or net takes no new pin, so the marks are cleared while the
+spare's pins move and are then set back. Only the inputs that the change names
+leave the tie net, and the others stay tied. A spare flop joins a scan chain
+like a new register, once its data, clock, enable and output are connected.
+Such a change skips ``place_new`` and ``repair_new``, because no cell is
+placed or sized in the base layers, and its timing is checked by sign-off
+alone.
+
 
 Power Grid
 ==========
@@ -1497,6 +2014,9 @@ The power targets are listed in the table below.
      - at most 15% of the workload run's
      - the project's idle-power script on the routed netlist with parasitics,
        at SS and TT
+   * - standard-cell power at the workload
+     - at most 4.8386 mW
+     - sign-off, ``power_mw - macro_power_mw`` at SS
    * - SLVT cells
      - at most 35% of cells
      - the project's SLVT count on the routed netlist
@@ -1510,6 +2030,66 @@ down by the root clock gate and by the port registers gated by their own
 valid. SLVT
 leakage at SS is about six times LVT's, so SLVT cells are kept to the paths
 that need them, and idle power at SS has little margin with 35% SLVT.
+
+The standard-cell power goal is 5% below release 1.2's 5.0933 mW at the
+workload. The macros' power is set by the figures for IR analysis below, so
+the goal leaves it out. The table below gives release 1.2's standard-cell
+power by class, from sign-off's power of each instance on its routed netlist
+(run record "Area and Power Recovery"), and the measure that release 1.3 takes
+on each class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 52
+
+   * - Class
+     - Release 1.2 (mW)
+     - Share
+     - Measure
+   * - clock tree buffers
+     - 1.4147
+     - 27.8%
+     - leaf buffers of at most 11 sinks made smaller or less leaky (section 9)
+   * - clock gates
+     - 0.2312
+     - 4.5%
+     - made smaller or less leaky (section 9)
+   * - register clock pins
+     - 1.2735
+     - 25.0%
+     - threshold recovery of the registers
+   * - registers
+     - 0.6468
+     - 12.7%
+     - threshold recovery
+   * - hold cells
+     - 0.0627
+     - 1.2%
+     - hold margins by class of end (section 10.1), threshold recovery
+   * - repair buffers
+     - 0.7607
+     - 14.9%
+     - threshold recovery
+   * - other logic
+     - 0.7036
+     - 13.8%
+     - threshold recovery
+   * - all
+     - 5.0933
+     -
+     -
+
+The clock network, with the tree, the gates and the register clock pins,
+takes most of the power, and most of it sits below the root gate (section 9).
+The hold cells cost area rather than power. Synthesis and setup repair leave
+SLVT and LVT cells on paths with far more setup slack than they need. On a
+trial layout of release 1.3 these cells had raised leakage from 0.35 mW to
+0.49 mW (run record "Area and Power Recovery"). The ECO round therefore gives
+each SLVT or LVT cell off the clock network the next higher threshold after
+detailed routing, where setup allows (section 10.1). A change of threshold
+keeps the cell's footprint, pins and wires. On that trial it moved 1,976
+cells from SLVT to LVT and 5,647 from LVT to RVT, and leakage fell to
+0.24 mW.
 
 For IR analysis each data macro draws 3.0 mW, each tag macro 0.6 mW and the
 filter macro 0.8 mW, 15.2 mW in all. At 0.63 V the limit of 2.5% is 15.75 mV on
@@ -1547,14 +2127,35 @@ short scripts cover the checks in the table below.
      - every chain shifts a pattern through
    * - four-state simulation after reset
      - no control output unknown
+   * - waits of the filter in the testbench built with its design probes
+       (section 6.4)
+     - no dirty entry waits more than 63 cycles, and no held update more
+       than 17 cycles plus 8 for each deferring turn
+   * - equivalence of the routed netlist with the RTL, in functional mode
+       (``scan_mode`` 0) and in capture mode (``scan_mode`` 1), with
+       ``scan_en`` 0
+     - equivalent in each mode in two steps, the synthesis netlist against
+       the RTL and the routed netlist against the synthesis netlist register
+       by register. A copy with one clock gate's test enable tied low passes
+       the functional proof and must fail the capture proof.
    * - SLVT share
      - at most 35% of cells
    * - idle power
      - at most 15% of the workload run's, at SS and TT
+   * - standard-cell power by class at the workload
+     - none, a report. The classes must add up to sign-off's power within
+       0.1%.
    * - die and core
      - the frozen outline of section 11.1, die area at most 32,125 um2
+   * - outline, pins and pin order
+     - equal to release 1.2's, from a table written from release 1.2's
+       routed layout. A copy with one pin moved and two swapped must fail on
+       those pins alone.
    * - cells of the flow's barred list
      - none in the placed or final layout, but the hold and fill cells
+   * - cells of the routed netlist by class
+     - at most 2,400 hold cells, and at most 54,600 standard cells without
+       the spare, fill, tap and decap cells
    * - global routing overflow
      - no gcell edge over its derated capacity
    * - skew and insertion delay at the port registers
