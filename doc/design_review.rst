@@ -842,7 +842,10 @@ record "Area and Power Recovery". The table below gives the faults.
      - medium
      - The filter group holds an ICGx3 in place of the ICGx1 and two
        BUFx4f, 75 cells of the 419 spares. The T1 fix itself, its clock
-       source and its timing at TT belong to its own ECO.
+       source and its timing at TT belong to its own ECO. In the release
+       layout the clock tree step left that clock gate an ICGx1, since the
+       spare gates carry no dont_touch, so the fix must split its flops over
+       the two BUFx4f; this stays open (``signoff/pending``).
      - spare cell count of the release run of release 1.3
    * - L11
      - The scan reorder counts a lead of 10 ps as free, but a link between a

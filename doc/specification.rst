@@ -1704,21 +1704,25 @@ table below gives the groups.
    * - ``grid_1_0`` to ``grid_4_0``
      - south band
      - 4 x 29
-   * - ``grid_0_1``
-     - between the filter macro and the data row
-     - 29
    * - ``grid_1_1``, ``grid_3_1``
      - low-half and high-half channels
      - 2 x 29
-   * - ``grid_1_2`` to ``grid_4_2``
+   * - ``grid_0_2`` to ``grid_4_2``
      - north band, beside and east of the tags
-     - 4 x 29
+     - 5 x 29
    * - all
      -
      - 419
 
-The next table gives the mix of each kind of group, with the tie cells. ASAP7
-has no mux, so an AO22 with an inverter stands in for one.
+The next table gives the mix of each kind of group, with the tie cells, as
+``flow/spare_cells.tcl`` creates it. ASAP7 has no mux, so an AO22 with an
+inverter stands in for one. The spare flops and clock gates carry no
+dont_touch. In the release layout of ``6ac2242`` the ``filter`` group's
+ICGx3 (``spare_filter_70``) was placed as an ICGx3 and left the clock tree
+step as an ICGx1, which that step's repair may do to a cell without
+dont_touch. Until the flow keeps the spares' sizes, the fix of case T1 must
+split the age counts' ten flops over the group's two BUFx4f behind that
+gate.
 
 .. list-table::
    :header-rows: 1
