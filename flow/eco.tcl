@@ -61,6 +61,36 @@ if {$category ne "NULL"} {
 }
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# A spare keeps the cell of the spare plan, which it carries as the property
+# spare_master. The clock tree step's repair may resize the spare flops and
+# clock gates, which stay free of dont_touch until the tree is built: on the
+# layout of 6ac2242 it had made the filter group's ICGx3 an ICGx1. Each spare
+# gets its planned cell back here, and every spare is dont_touch from here on.
+set spares 0
+set spares_restored 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set planned [odb::dbStringProperty_find $inst spare_master]
+    if {$planned eq "NULL"} {
+        error "ECO: spare [$inst getName] has no spare_master property"
+    }
+    incr spares
+    if {[[$inst getMaster] getName] ne [$planned getValue]} {
+        $inst setDoNotTouch 0
+        replace_cell [$inst getName] [$planned getValue]
+        incr spares_restored
+        puts "ECO: spare [$inst getName] given back [$planned getValue]"
+    }
+    $inst setDoNotTouch 1
+}
+if {$spares == 0} {
+    error "ECO: no spare cells found"
+}
+puts "ECO: $spares_restored of $spares spare cells given back their planned cell"
+
 repair_design_helper
 # Setup is aimed at HOLD_SETUP_MARGIN, on parasitics that equal sign-off's
 set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_SETUP_MARGIN)

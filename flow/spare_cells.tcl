@@ -50,7 +50,9 @@ set general_mix {
 # clock gates get their clock tied low, off the tree, and are left without
 # dont_touch, because a dont_touch flop stops the tree builder. A dont_touch
 # net takes no new pin, so the tie nets are marked last, and an ECO must clear
-# the mark on a spare and its tie net before it moves their pins.
+# the mark on a spare and its tie net before it moves their pins. Each spare
+# records its master as the property spare_master, from which the ECO round
+# gives back a spare's cell if a repair has changed it.
 proc spare_group {group mix x y} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -61,6 +63,7 @@ proc spare_group {group mix x y} {
     foreach {tie pin net} [list lo L $low hi H $high] {
         set master [$db findMaster TIE[string toupper $tie]x1_ASAP7_75t_R]
         set inst [odb::dbInst_create $block $master spare_${group}_tie_$tie]
+        odb::dbStringProperty_create $inst spare_master [$master getName]
         [$inst findITerm $pin] connect $net
         lappend cells $inst
     }
@@ -75,6 +78,7 @@ proc spare_group {group mix x y} {
         set net [expr {[regexp {^(AND|NAND|OA)} $function] ? $high : $low}]
         for {set i 0} {$i < $number} {incr i} {
             set inst [odb::dbInst_create $block $master spare_${group}_$count]
+            odb::dbStringProperty_create $inst spare_master [$master getName]
             incr count
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
