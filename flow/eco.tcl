@@ -96,6 +96,168 @@ repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_SETUP_MARGIN)
 repair_timing_helper -setup
 
+# ------------------------------------------------------------------------------
+# Clock gate recovery
+# ------------------------------------------------------------------------------
+# The clock tree step leaves many clock gates large and SLVT. On the layout of
+# release 1.3 the 106 SLVT gates took 0.083 mW more at the workload than the
+# same gates in LVT and 0.11 mW more than in RVT, and the 93 ICGx6p67DC 0.20 mW
+# more than ICGx3 RVT (sign-off's activity and parasitics, the cells swapped
+# in one session). The DC gates' clock pin takes 5.75 fF against 2.13 fF for
+# ICGx1 to ICGx5, which the leaf that feeds them pays. An SLVT ICGx6p67DC made
+# LVT clocks its registers about 6 ps later at SS, and made RVT 18 ps later,
+# and its enable then needs up to 45 ps more of setup. Each gate therefore
+# takes the gate cell of least power, at its own threshold or a higher one,
+# under which no pin of the gate and of the cells below it (through buffers,
+# inverters and other gates) falls under VT_RECOVERY_FLOOR of setup slack where
+# it was above, no sink's clock arrival at the slow corner moves by more than
+# gate_shift_max ps and no sink's clock slew grows past 60 ps there. Power is
+# the timer's, at the clock's own activity, of the gate, the cell that drives
+# its clock pin and the cells that it drives. This runs ahead of the round's
+# hold repair, which mends the ends that a later clock leaves short. The gates
+# so changed are placed and routed again with the other changed cells below.
+set ::gate_shift_max 8.0
+proc gate_tree {net} {
+    set cells {}
+    set clock_pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        lappend cells [$inst getName]
+        set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+        set passes [expr {[string match ICG* $master]
+                          || ($lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]))}]
+        if {!$passes} {
+            lappend clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lassign [gate_tree [$out getNet]] more_cells more_pins
+                lappend cells {*}$more_cells
+                lappend clock_pins {*}$more_pins
+            }
+        }
+    }
+    return [list $cells $clock_pins]
+}
+
+proc gate_state {pins clock_pins} {
+    set state {}
+    foreach pin $pins {
+        lappend state [get_property $pin slack_max]
+    }
+    set clocks {}
+    foreach pin $clock_pins {
+        lappend clocks [get_property $pin arrival_max] [get_property $pin slew_max]
+    }
+    return [list $state $clocks]
+}
+
+proc slack_held {old new limit} {
+    if {$new eq "" || $new eq "INF" || $old eq "" || $old eq "INF"} {
+        return [expr {$new eq $old || $new eq "INF" || $new eq ""}]
+    }
+    return [expr {$new >= min($old, $limit)}]
+}
+
+proc gate_fits {before after} {
+    lassign $before state clocks
+    lassign $after new_state new_clocks
+    foreach setup $state new_setup $new_state {
+        if {![slack_held $setup $new_setup $::env(VT_RECOVERY_FLOOR)]} {
+            return 0
+        }
+    }
+    foreach {arrival slew} $clocks {new_arrival new_slew} $new_clocks {
+        if {abs($new_arrival - $arrival) > $::gate_shift_max || $new_slew > max(60.0, $slew)} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Power of cells, in W, by the timer's own model at the clock's activity
+proc cells_power {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]}]
+    }
+    return $total
+}
+
+set gate_sizes {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+set gates_changed 0
+set gates_tried 0
+set gates_saved 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG[^_]+)_ASAP7_75t_(SL|L|R)$} $master -> size threshold]} continue
+    if {[$inst isDoNotTouch]} continue
+    set out "NULL"
+    set feed "NULL"
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out [$iterm getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            set feed [$iterm getNet]
+        }
+    }
+    if {$out eq "NULL"} continue
+    # The gate, the cell that drives its clock pin and the cells it drives
+    set neighbours [list [$inst getName]]
+    foreach net [list $out $feed] {
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {$name ni $neighbours} {
+                lappend neighbours $name
+            }
+        }
+    }
+    lassign [gate_tree $out] cells clock_pins
+    set pins [get_pins -of_objects [get_cells [list [$inst getName] {*}$cells]]]
+    set gate_before [gate_state $pins $clock_pins]
+    incr gates_tried
+    # Every gate cell at the gate's threshold or a higher one, least power first
+    set start_power [cells_power $neighbours]
+    set ranked {}
+    foreach vt [lrange {R L SL} 0 [lsearch -exact {R L SL} $threshold]] {
+        foreach candidate $gate_sizes {
+            set cell ${candidate}_ASAP7_75t_$vt
+            if {$cell eq $master || [get_lib_cells -quiet */$cell] eq ""} continue
+            replace_cell [$inst getName] $cell
+            lappend ranked [list [cells_power $neighbours] $cell]
+        }
+    }
+    set kept $master
+    set kept_power $start_power
+    foreach entry [lsort -real -index 0 $ranked] {
+        lassign $entry power cell
+        if {$power >= $start_power} break
+        replace_cell [$inst getName] $cell
+        if {[gate_fits $gate_before [gate_state $pins $clock_pins]]} {
+            set kept $cell
+            set kept_power $power
+            break
+        }
+    }
+    replace_cell [$inst getName] $kept
+    if {$kept ne $master} {
+        incr gates_changed
+        set gates_saved [expr {$gates_saved + $start_power - $kept_power}]
+        puts "ECO: clock gate [$inst getName] $master -> $kept"
+    }
+}
+puts [format "ECO: %d of %d clock gates changed, %.4f mW less at the clock's activity" \
+          $gates_changed $gates_tried [expr {$gates_saved * 1e3}]]
+
+# A later clock below the gates moves the registers' mean arrival, from which
+# the port budgets count, so the constraints are read again
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # On these wires only real hold misses are mended, with the hold cells freed
 # as in the clock tree step. With sign-off's parasitics read, the flow's timer
 # agreed with sign-off's within 1.0 ps at the macro inputs and 2.0 ps at the
