@@ -1186,6 +1186,18 @@ Recovery"). The trunk keeps its cells, because the clock slew at TT was
 already 56.9 ps against the limit of 60 ps in the sign-off run of release 1.2,
 and the flow times SS and FF only.
 
+That step changed few clock gates, because a gate's threshold moves every
+register below it: an SLVT ICGx6p67DC made LVT clocks its registers about
+6 ps later at SS, and made RVT about 18 ps later. In the release layout of
+``6ac2242`` the 106 SLVT gates took 0.083 mW more at the workload than the
+same gates in LVT, and 0.110 mW more than in RVT, and its 91 ICGx6p67DC gates
+took 0.197 mW more than ICGx3 RVT would (sign-off's activity and parasitics,
+the cells swapped in one session). The DC gates load the leaf that feeds them
+with 5.75 fF at the clock pin, against 2.13 fF for ICGx1 to ICGx5. The ECO
+round therefore gives each clock gate, once more, the gate cell of least
+power at its own threshold or a higher one, on the parasitics that sign-off
+reads and ahead of the round's hold repair (section 10.1).
+
 
 Timing Budget
 =============
@@ -1375,6 +1387,10 @@ keeps, on the step's own wires.
    * - ECO round
      - 35 ps, before hold repair and again after it
      - 0 ps
+   * - clock gate recovery, ECO round ahead of its hold repair
+     - a gate takes a cell of less power only if no pin of the gate and of
+       the cells below it falls under 45 ps where it was above
+     - hold repair follows and mends the ends that a later clock leaves short
    * - threshold recovery, ECO round after detailed routing
      - a cell with 60 ps of setup slack at its pins takes the next higher
        threshold
@@ -1402,6 +1418,19 @@ The reasons are given below.
 * Threshold recovery keeps 45 ps, 10 ps more than the round's setup aim,
   because a floor of 25 ps left sign-off's setup at +18.4 ps on a trial. A
   higher threshold only adds hold slack.
+* Clock gate recovery keeps the same 45 ps. Each gate takes, among the gate
+  cells at its threshold or a higher one and in order of the timer's power
+  at the clock's activity (the gate, the cell that drives its clock pin and
+  the cells it drives), the first that keeps every pin of the gate and of
+  the cells below it (through buffers, inverters and other gates) at 45 ps of
+  setup where it was above, moves no sink's clock by more than 8 ps at SS and
+  lets no sink's clock slew grow past 60 ps there. A later clock below a gate
+  moves the registers' mean arrival, from which the port budgets count, so
+  the constraints are read again after it. On a trial that left them as
+  read, sign-off found ``fill_data[0]`` 4.4 ps short of hold at FF. With a
+  limit of 20 ps and a floor of 35 ps, 219 of 224 gates changed and the round
+  inserted 794 hold cells, 168 more than at 8 ps, which took the block over
+  2,400 hold cells.
 
 
 Floorplan
@@ -1668,7 +1697,10 @@ used with fewer inputs keeps its unused pins as they are. Every input of a
 spare flop or clock gate is tied low, its clock included, so these are off the
 clock tree and off the scan chains. Every spare and both tie nets of each
 group are marked dont_touch, except the flops and clock gates, because a
-dont_touch flop stops the tree builder.
+dont_touch flop stops the tree builder. Each spare carries its cell as the
+database property ``spare_master``. The ECO round gives every spare whose
+cell a repair has changed its planned cell back, and marks the flops and
+clock gates dont_touch too, so that the hand-off database holds the plan.
 
 The spares are created after global placement and before legalization. They
 are named ``spare_<group>_<n>``, with ``spare_<group>_tie_lo`` and
@@ -1717,12 +1749,11 @@ table below gives the groups.
 The next table gives the mix of each kind of group, with the tie cells, as
 ``flow/spare_cells.tcl`` creates it. ASAP7 has no mux, so an AO22 with an
 inverter stands in for one. The spare flops and clock gates carry no
-dont_touch. In the release layout of ``6ac2242`` the ``filter`` group's
-ICGx3 (``spare_filter_70``) was placed as an ICGx3 and left the clock tree
-step as an ICGx1, which that step's repair may do to a cell without
-dont_touch. Until the flow keeps the spares' sizes, the fix of case T1 must
-split the age counts' ten flops over the group's two BUFx4f behind that
-gate.
+dont_touch until the ECO round. In the layout of ``6ac2242`` the ``filter``
+group's ICGx3 (``spare_filter_70``) left the clock tree step as an ICGx1,
+which that step's repair may do to a cell without dont_touch, and the layout
+was handed off so. From release 1.3 on, the ECO round gives it back its
+ICGx3.
 
 .. list-table::
    :header-rows: 1
@@ -2057,7 +2088,8 @@ on each class.
    * - clock gates
      - 0.2312
      - 4.5%
-     - made smaller or less leaky (section 9)
+     - made smaller or less leaky (section 9), and given the cell of least
+       power that setup allows in the ECO round (sections 9 and 10.1)
    * - register clock pins
      - 1.2735
      - 25.0%
