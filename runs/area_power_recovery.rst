@@ -255,13 +255,123 @@ FF, where sign-off ran; "flow" marks the flow's own final report.
      - 4.940
      - every target but the power goal
 
+Clock Gates
+===========
+
+The power goal was still missed by 0.101 mW on the layout of ``6ac2242``, so
+the clock gates were measured next. On that layout's sign-off inputs (its
+routed database, sign-off's SS parasitics and its workload activity), the
+cells below were swapped in one OpenROAD session and the standard cells'
+power summed again, with no timing kept. The session first gave sign-off's
+own 4.9401 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Cells swapped
+     - Cells
+     - mW
+   * - SLVT clock gates to LVT
+     - 106
+     - -0.0834
+   * - SLVT clock gates to RVT
+     - 106
+     - -0.1095
+   * - every clock gate to RVT
+     - 221
+     - -0.1352
+   * - ICGx6p67DC gates to ICGx3 RVT
+     - 93
+     - -0.1969
+   * - SDFHx2 to SDFHx4 flops to SDFHx1
+     - 404
+     - -0.0123
+   * - the same, and every LVT and SLVT flop to RVT
+     - 560
+     - -0.0272
+
+The gates were large and SLVT because the clock tree step's setup repair
+met the gates' enable checks with them: its first pass found its worst ends
+at clock gate enables, at -97 ps. In a session of the ECO round on the routed
+block, an SLVT ICGx6p67DC made LVT clocked its registers about 6 ps later at
+SS and made RVT about 18 ps later, and RVT took up to 45 ps from its enable
+check. The DC gates also load the leaf that feeds them with 5.75 fF at the
+clock pin against 2.13 fF for ICGx1 to ICGx5. The trials below change the
+gates in the ECO round ahead of its hold repair, which mends the ends that a
+later clock leaves short (specification, sections 9 and 10.1). Power is the
+standard cells' from sign-off's ``power`` check, and slack from its ``slack``
+check, each run with ``--only`` on the trial's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 12 12 10 10
+
+   * - Trial and change
+     - Gates
+     - Hold cells
+     - Cells
+     - Slack (ps)
+     - Cell power (mW)
+     - Result
+   * - 8: clock tree step picks leaf buffers and gates by least power,
+       larger cells allowed at a higher threshold; ECO round takes each gate
+       to the first cell, RVT before LVT and from its own size down, that
+       keeps 45 ps of setup and moves no sink by more than 8 ps
+     - 107
+     - 2,475
+     - 54,795
+     - hold -4.4 at FF
+     - 4.9386
+     - ``fill_data[0]`` short of hold: the registers' mean had moved and
+       the constraints were not read again; the new tree's leaves took
+       0.031 mW more
+   * - 9: tree step as released, spare gates held from the tree on;
+       constraints read again after the gates
+     - 110
+     - 2,448
+     - 54,821
+     - setup +43.0, hold +0.2
+     - 4.9200
+     - gates -0.066 mW, but 34 ICGx3 became ICGx2p67DC, whose clock pin
+       cost their leaves 0.030 mW
+   * - 10: as 9, 20 ps and a floor of 35 ps
+     - 219
+     - 2,616
+     - 54,989
+     - hold -0.8 at FF
+     - 4.8924
+     - gates -0.110 mW; 168 more hold cells than trial 9
+   * - 11: the tree of ``6ac2242``; each gate takes the cell of least power
+       by the timer at the clock's activity, of any size at its threshold
+       or a higher one, that keeps 45 ps and moves no sink by more than 8 ps
+     - 176
+     - 2,373
+     - 54,491
+     - setup +41.5, hold +1.1
+     - 4.8260
+     - gates -0.090 mW against ``6ac2242``; the release layout, power
+       goal met (sections below)
+
+Trials 8 to 10 rebuilt the clock tree, and each came out with 100 to 200
+more hold and repair cells than ``6ac2242`` before the ECO round, which is
+the spread of one tree against another, so trial 11 kept the tree of
+``6ac2242``. The flops were left as they were: all of them together held
+0.027 mW.
+
 Release Layout
 ==============
 
-The release layout is that of ``make signoff`` from a clean checkout of
-``6ac2242`` with an empty build folder, ``NUM_CORES=8`` (layout and views in
-17 minutes). Its own checks ran beside sign-off. The clock tree step logged
-the lines below.
+The release layout is that of ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of ``d14bf70`` with an empty build folder, ``NUM_CORES=8``
+(layout and views in 32 minutes). ``d14bf70`` changes the flow of
+``e6e655c`` in no file; a first such build of ``e6e655c``, whose sign-off
+runs were cut off, had logged the same hold cells, clock gate changes and
+threshold changes. The synthesis, placement, clock tree and routing equal
+those of ``6ac2242``: a clean build of ``ddcadbc``, whose spare cells carry
+their planned masters, logged the same hold cells in the clock tree step,
+and so did this run. The clock tree step logged the lines below, as in the
+first release run of ``6ac2242``.
 
 .. code-block:: text
 
@@ -281,14 +391,20 @@ macro is now clocked ahead of the registers' mean, where releases 1.1 and 1.2
 clocked them 4 to 53 ps after it. Tag way 3 lands 10 ps short of the aim of
 20 ps and the filter macro 6.8 ps ahead of its aim at the mean, because the
 feeds within 60 um arrive in steps that the buffer's size does not fully
-trim.
+trim. The ECO round's clock gate recovery came after these lines and clocks
+the registers below 176 gates up to 8 ps later at SS, which moves the
+registers' mean later and every macro further ahead of it by that mean's
+shift, which was not logged.
 
 The hold cells by step were 1,620 after the clock tree (97 in setup repair,
-1,469 and 54 in the two hold passes), 169 at global routing and 541 in the
+1,469 and 54 in the two hold passes), 169 at global routing and 584 in the
 ECO round, which found its worst end at -19.6 ps before the round on
-sign-off's parasitics. The ECO round then raised the threshold of 4,588
-SLVT cells to LVT and 7,130 LVT cells to RVT. The table below sorts the 2,330
-hold cells by the end each mends.
+sign-off's parasitics. The round gave ``spare_filter_70`` its ICGx3 back and
+changed 176 of the 224 clock gates, which the timer put at 0.146 mW less at
+the clock's activity. It then raised the threshold of 4,545 SLVT cells to LVT
+and 7,195 LVT cells to RVT. The table below sorts the 2,373 hold cells by
+the end each mends. The first release run of ``6ac2242`` had 541 in the ECO
+round and 2,330 in all, with 1,346 at scan links and 588 at fill inputs.
 
 .. list-table::
    :header-rows: 1
@@ -299,19 +415,19 @@ hold cells by the end each mends.
      - Release 1.3
    * - scan link (SI)
      - 2,945
-     - 1,346
+     - 1,415
    * - fill data input
      - 507
-     - 588
+     - 565
    * - macro input
      - 458
      - 187
    * - other flop D input
      - 100
-     - 209
+     - 206
    * - all
      - 4,010
-     - 2,330
+     - 2,373
 
 The spare cells are marked on the routed block below (``make
 picture-spares``). The two larger groups stand beside the filter's update
@@ -346,99 +462,151 @@ place, as did the four-state simulation.
 Sign-off
 ========
 
-``make signoff`` from the clean checkout built the layout and the views and
-ran the own checks, which all passed (``make checks``: floorplan, final
-layout, GDS layers, pin table, cell classes, SLVT share 1.0%, four-state,
-scan shift, probe waits 63 and 17 cycles, equivalence in functional and
-capture mode, idle power 4.7% at SS and 2.2% at TT). Its sign-off step did not
-run: sign-off refuses ``--record`` and ``--release`` in one run ("CI and
-releases compare figures with the record; write it in a run of your own").
-Sign-off therefore ran twice on the same build, ``signoff run
-signoff/tours_ipb.toml --record -j 4`` in the clean checkout, which wrote
-``runs/signoff.csv``, and ``signoff run signoff/tours_ipb.toml --release -j 3
--D layout=...`` from the working tree, beside the locked limits, whose
-``record`` check compares with that file. The power goal's row was added to
-``signoff/pending`` of both while they ran, once the power check had
-reported, and before their goals check.
-
-The worst paths of the release layout are given below, from sign-off's
-reports of the ``--release`` run.
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10 NUM_CORES=8`` from a
+clean checkout of ``d14bf70`` with an empty build folder built the layout and
+the views in 32 minutes, ran sign-off's ``--record`` run, which wrote
+``runs/signoff.csv``, and the own checks beside it, which all passed
+(``make checks``: floorplan, final layout, GDS layers, pin table, cell
+classes, SLVT share 1.0%, four-state, scan shift, probe waits 63 and 17
+cycles, equivalence in functional and capture mode, idle power 4.4% at SS
+and 2.2% at TT). Sign-off refuses ``--record`` and ``--release`` in one run ("CI and
+releases compare figures with the record; write it in a run of your own"),
+so ``signoff run signoff/tours_ipb.toml --release -j 5 -D layout=...`` ran
+beside it on the same layout, from a second checkout where sign-off's
+``lock`` check compares the locked files, and its ``record`` check compares with the file that the first run
+wrote. The ``--record`` run ended in SIGNOFF PASS with 27 checks passed in
+80 minutes (lock and record not applicable there). The ``--release`` run
+ended in SIGNOFF PASS with 29 checks passed in 133 minutes, ``lock`` (3
+items) and ``record`` (49 items) among them, and frozen, antenna, rebuilt,
+levels and faults not applicable. Its ``sdc`` check passed its 33 items, the
+capture mode's audit among them.
 
 .. code-block:: text
 
-   setup func SS   +35.3 ps  fill_id[1] -> u_core.u_fill.head_select[3]
-                   +39.5 ps  prom_grant -> u_core.u_demand.ready_q
-   hold  func FF    +1.8 ps  u_core.u_fill.g_entry[0].data_q[276] -> data macro g_pair[0].g_half[1] (e)
-                    +1.9 ps  u_core.u_prom.g_entry[2].data_q[4] -> u_core.u_prom.g_entry[0].data_q[4]
-   hold  capture FF +1.8 ps  the same path as in func
+   PASS  goals        10 of 10 items passed
+   PASS  record       49 of 49 items passed
+   SIGNOFF PASS tours_ipb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup at SS is +35.3 ps against release 1.2's +31.9 ps, on the port path
-from ``fill_id`` to the fill buffer's head select that held the hold cells
-of trial 1. Hold is +1.8 ps at FF in every mode. Capture mode meets setup at
-every corner with +731.7 ps at SS.
+The worst paths of the release layout are given below, from sign-off's
+reports of the ``--record`` run.
+
+.. code-block:: text
+
+   setup func SS    +41.5 ps  u_core.u_tag.hit_line[3] -> u_core.u_filter.g_entry[4].u_gate.u_icg (enable)
+                    +43.4 ps  u_core.u_tag.hit_line[3] -> u_core.u_filter.g_entry[4].data_q[14]
+                    +44.4 ps  fill_id[0] -> u_core.u_fill.head_select[3]
+   hold  func FF     +1.1 ps  u_core.u_dmd_port.valid -> u_core.u_demand.prom_free[2]
+                     +1.2 ps  u_core.u_casc.g_slot[1].data_q[163] -> u_core.u_casc.g_slot[0].data_q[163]
+   hold  func SS     +3.6 ps  fill_inv_paddr[31] -> u_core.u_invalidate.u_port.data[25]
+   hold  capture FF  +1.1 ps  the same path as in func
+   setup capture SS +731.7 ps u_cfg_cdc.snapshot[3] -> u_apb_regs.apb_prdata[3] (max delay, 1 ns)
+
+Setup at SS is +41.5 ps against release 1.2's +31.9 ps, on the filter's
+entry 4 clock gate enable from the tag hit line. The port path from
+``fill_id`` to the fill buffer's head select, worst in the first release run
+of ``6ac2242`` at +35.3 ps, comes third at +44.4 ps. Hold is +1.1 ps at FF in
+every mode, on a register-to-register path of the demand port, and +3.6 ps
+at SS. At TT, setup is +229.6 ps and hold +4.7 ps. In capture
+and shift mode the clocks run at 100 MHz, so the worst setup is the
+clock-crossing path under its maximum delay of 1 ns, +731.7 ps at SS. These
+figures are read from sign-off's timing reports (``timing/MODE/CORNER``) of
+the ``--record`` run.
 
 Power
 =====
 
 Sign-off's power check of the ``--record`` run passed its items, and its
-instance table gives 4.940 mW for the standard cells at the workload, 3.0%
-below release 1.2's 5.0933 mW and 0.101 mW above the goal of 4.8386 mW. The
-table below sums that instance table by instance name and cell, a coarser
-split than ``checks/power_classes.py``, whose run needs the sign-off report
-that was not yet written when this record was made.
+goal ``standard_cell_power_mw`` gave 4.826 mW against the bound of
+4.8386 mW, 5.2% below release 1.2's 5.0933 mW. Total power at the workload
+is 20.08 mW, of which the standard cells' leakage is 0.225 mW (0.354 mW in
+release 1.2). The table below is ``make power-classes``
+(``checks/power_classes.py``) on that run's report and the routed netlist,
+beside the table of release 1.2 above. It sums to sign-off's ``power_mw`` of
+20.0775 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18
+   :widths: 30 14 14 22 14
 
-   * - Cells
+   * - Class
+     - Release 1.2 cells
      - Release 1.2 (mW)
+     - Release 1.3 cells
      - Release 1.3 (mW)
    * - clock tree buffers
+     - 936
      - 1.4147
-     - 1.3350
+     - 794
+     - 1.3068
    * - clock gates
+     - 224
      - 0.2312
-     - 0.2415
-   * - flops, clock pins included
-     - 1.9203
-     - 1.9124
+     - 224
+     - 0.1519
+   * - register clock pins
+     - 14,846
+     - 1.2735
+     - 14,846
+     - 1.2672
+   * - registers
+     - 14,846
+     - 0.6468
+     - 14,846
+     - 0.6457
    * - hold cells
+     - 4,010
      - 0.0627
-     - 0.0381
+     - 2,373
+     - 0.0378
+   * - repair buffers
+     - 6,457
+     - 0.7607
+     - 6,756
+     - 0.7686
+   * - other logic
+     - 29,765
+     - 0.7036
+     - 29,498
+     - 0.6473
    * - spare cells
      - 0
+     - 0
+     - 419
      - 0.0007
-   * - other cells
-     - 1.4643
-     - 1.4124
    * - standard cells
+     - 56,238
      - 5.0933
-     - 4.9401
-   * - of which leakage
-     - 0.354
-     - 0.256
+     - 54,491 and 419 spares
+     - 4.8260
+   * - macros
+     - 9
+     - 15.2542
+     - 9
+     - 15.2515
 
-The clock tree buffers gave 0.080 mW, the hold cells 0.025 mW and the other
-cells, with the threshold recovery, 0.052 mW. The clock gates and the flops'
-clock pins, which the RTL sets, stayed where they were. The first trial had
-shown 0.489 mW of leakage, so the threshold recovery took back what the new
-RTL's synthesis and repair had added and about 0.1 mW more.
-
+The clock tree buffers took 0.108 mW less, with 142 fewer buffers and 195 of
+the 328 leaf buffers and clock gates made smaller or less leaky at the clock
+tree step; the clock gates 0.079 mW, with the ECO round's gate recovery; the other logic 0.056 mW, with the threshold recovery;
+and the hold cells 0.025 mW. The register clock pins and the registers,
+which the RTL sets, stayed within 0.01 mW of release 1.2. The repair buffers
+took 0.008 mW more. Behind the root gate, 607 buffers take 1.155 mW and the
+218 clock gates below it 0.036 mW of their own; the leaf buffers of 1 to 4
+clock gates take 0.285 mW, and the 104 inner buffers 0.248 mW.
 
 Not Checked
 ===========
 
-- The power goal is missed by 0.101 mW. Three attempts worked on it: the
-  hold margins (trials 1 to 4), threshold recovery (trials 5 and 7) and the
-  leaf buffers and clock gates (trial 7 and the release). The trunk of the
-  clock tree was left as built, because the clock slew at TT had 3.1 ps to
-  spare in release 1.2, and the flow times SS and FF only.
+- The power goal is met by 0.013 mW only (4.826 against 4.8386 mW). The
+  trunk of the clock tree and the 607 buffers behind the root gate, 1.155 mW,
+  were left as built; merging or moving up the 218 gates below the root gate
+  was not tried.
 - Trials 2, 4 and 6 were not signed off, and trial 7's power was not
-  measured.
+  measured. Trials 8 to 10 were signed off with ``--only`` for slack and
+  power alone.
 - The scan reorder's rule that prices a change of leaf (review case L11) was
-  not changed, and the 1,346 scan-link hold cells were not analysed further.
-- The macro clock offsets are the flow's, on the placement's wires; sign-off's
-  ``clocks`` check does not report them by macro.
+  not changed, and the 1,415 scan-link hold cells were not analysed further.
+- The macro clock offsets are the flow's, on the placement's wires, before
+  the ECO round moved the registers' mean; sign-off's ``clocks`` check does
+  not report them by macro.
 - Glitch power is left out of sign-off's power, whose activity comes from a
   run without cell delays, and the macros' power is the specification's.
