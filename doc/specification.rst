@@ -1548,8 +1548,9 @@ captured late. A hold margin of 4 ps after the clock tree saved about 2,000
 hold cells but left sign-off hold misses into the data macros, so releases
 1.0 to 1.2 repaired all ends to 10 ps (run record "Cells Added After
 Placement"). Release 1.3 sets the margin for each class of end (section
-10.1). Its release layout (``6ac2242``) places at 51,642 standard cells and
-routes at 54,448, with 2,330 hold cells and without the 419 spare cells,
+10.1). Its release layout (built from ``d14bf70``) places at 51,642 standard
+cells and routes at 54,491, with 2,373 hold cells and without the 419 spare
+cells,
 counted by ``checks/cell_classes.py`` (run record "Area and Power
 Recovery").
 
