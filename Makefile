@@ -153,7 +153,7 @@ checks:
 	$(call run_check,final_layout,$(PYTHON) checks/check_floorplan.py --def $(FINAL_DEF) --platform $(PNR_PLATFORM))
 	$(call run_check,gds_layers,$(KLAYOUT_PYTHON) checks/check_gds_layers.py $(FINAL_GDS))
 	$(call run_check,pin_table,$(MAKE) -s pin-table-case)
-	$(call run_check,cell_classes,$(MAKE) -s cell-classes-case && $(PYTHON) checks/cell_classes.py $(FINAL_NETLIST) --max-hold-cells $(MAX_HOLD_CELLS) --max-cells $(MAX_CELLS))
+	$(call run_check,cell_classes,$(MAKE) -s cell-classes-case && $(PYTHON) checks/cell_classes.py $(FINAL_NETLIST) --macro-ends --max-hold-cells $(MAX_HOLD_CELLS) --max-cells $(MAX_CELLS))
 	$(call run_check,slvt_share,$(PYTHON) checks/check_slvt_share.py $(FINAL_DEF))
 	$(call run_check,four_state,$(MAKE) -s sim-four-state && $(MAKE) -s sim-four-state SIM_NETLIST=$(FINAL_NETLIST))
 	$(call run_check,scan_shift,$(MAKE) -s sim-scan-shift SIM_NETLIST=$(FINAL_NETLIST))

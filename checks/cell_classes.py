@@ -526,6 +526,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--modules", type=int, default=0,
                         help="list this many modules with the most inverters at their flops")
+    parser.add_argument("--macro-ends", action="store_true",
+                        help="list the hold cells that reach each macro's inputs")
     parser.add_argument("--max-hold-cells", type=int)
     parser.add_argument("--max-cells", type=int, help="bound on the standard cells in the block, as sign-off counts placed cells")
     arguments = parser.parse_args()
@@ -573,6 +575,20 @@ def main():
     cells = block_cells(totals)
     print(f"{'cells in the block':28s} {cells:10d}")
     print(f"{'standard cells in the block':28s} {cells - totals['macro']:10d}")
+
+    if arguments.macro_ends:
+        # A hold cell that reaches several macros counts at each of them
+        reach = collections.Counter()
+        for index, end in ends.items():
+            if end != "macro input":
+                continue
+            macros = {netlist.instances[load[1]][1] for load in graph.ends(index)
+                      if load[0] != "port" and graph.kinds[load[1]] == "macro"}
+            reach.update(macros)
+        print()
+        print(f"{'Hold cells reaching a macro input':50s} {'Cells':>10s}")
+        for macro in sorted(reach):
+            print(f"{macro:50s} {reach[macro]:10d}")
 
     if arguments.modules:
         print()

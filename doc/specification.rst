@@ -1155,6 +1155,22 @@ trims what the feed leaves. Of the sizes BUFx4f to BUFx16f that keep the slew
 at the macro's clock pins within 75 ps at SS (about 48 ps at TT), the one
 whose arrival is nearest the aim is taken.
 
+In the release layout of release 1.3 (``make signoff`` from a clean checkout
+of ``d14bf70``) the clock tree step placed the four data macros 15.8 to
+25.5 ps ahead of the registers' mean at SS, the tag macros 10.1 to 27.5 ps
+ahead and the filter macro 6.8 ps ahead, on the placement's wires. Tag way 3
+is 9.9 ps short of its aim and the filter macro 6.8 ps past its aim, because
+the feeds within 60 um arrive in steps of one buffer stage that the
+buffer's size does not fully trim. Neither costs a hold cell: of the 187
+hold cells that mend macro inputs in that layout, every one ends at a data
+macro (``checks/cell_classes.py --macro-ends`` on its routed netlist, which
+``make checks`` runs), 101 and 122 of them reaching the two macros of half 0, which are
+clocked 25.5 and 22.1 ps ahead (some reach more than one input). The
+filter macro's earlier clock takes up to 6.8 ps from its write data path,
+which is not among the three worst setup paths of that layout's sign-off,
+the third of which has +44.4 ps at SS (run record "Area and Power
+Recovery").
+
 The clock tree step fails when a macro is clocked more than 40 ps ahead of the
 registers' mean or more than 5 ps after it at SS, read on the placement's
 wires, because a late macro needs a hold cell at each of its inputs (case L9 of
