@@ -70,7 +70,11 @@
       "+test=stray",
       "+test=random +seed=1",
       "+test=inclusion",
-      "+test=invalidate"
+      "+test=invalidate",
+      "+test=queue_drop",
+      "+test=queue_lookup",
+      "+test=reset_short",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/specification.rst",
