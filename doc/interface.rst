@@ -522,8 +522,8 @@ saturates at 0 and 3. The updates are these.
 * Up, on the first hit of a line since its fill.
 * Up, on a demand lookup that is the first to mark an outstanding entry
   (section 4.3).
-* Up, on a demand lookup that drops a candidate before allocation
-  (section 4.3).
+* Up, on a demand lookup that meets a candidate of its line before
+  allocation, also one that the filter drops (section 4.3).
 * Down, on the choice of a valid, unreferenced victim with good tag parity.
 
 A candidate's filter decision includes every update that was triggered before
@@ -559,9 +559,9 @@ A probe gives a counter that is below the threshold a way back up. When
 ``PF_ENABLE`` = 1 and ``PROBE`` is not 0, the candidates that fail the threshold
 compare are counted, and every 2^m-th of them (m = ``PROBE``) passes as a probe
 instead of being dropped. The count restarts at a clk_l2 reset and whenever a
-new value of ``PROBE`` comes into force. A probe then goes on like any other
-passing candidate, and may still be dropped as a duplicate or for lack of
-room.
+different value of ``PROBE`` comes into force. A probe then goes on like any
+other passing candidate, and may still be dropped as a duplicate or for lack
+of room.
 
 Fills
 -----
@@ -583,8 +583,9 @@ follows.
 
 A freed entry can be claimed again from the next cycle, so an id is never
 reused before its fill has been transferred. ``fill_ready`` falls only while
-both entries of the two-entry fill buffer wait for their data bank, or while a
-line invalidation is in progress (section 4.7). It never
+both entries of the two-entry fill buffer wait for their data bank, while a
+line invalidation is in progress (section 4.7), or for one cycle after
+``INVALIDATE_ALL`` takes effect (section 4.6). It never
 depends on ``fill_id``, ``casc_credit`` or ``preq_ready``.
 
 Demand lookups, promotions and cascades
@@ -608,13 +609,16 @@ outstanding entry misses and marks the entry, so that its fill is discarded.
 A lookup whose line is held by a candidate that has not yet claimed an entry
 misses and drops that candidate. In both cases the candidate's counter trains
 up, but only for the first lookup that marks the entry or drops the candidate.
+A lookup that meets a candidate which the filter drops also trains its counter
+up, and the candidate is counted as filtered.
 
 ``dmd_ready`` is driven from a flop, so it reflects the lookups in flight at
 the end of the cycle before. A lookup is in flight from its transfer until its
 response transfer if it misses, or until its promotion transfer if it hits.
 Outside reset and initialization, ``dmd_ready`` falls only in the cases below.
 
-1. At least 7 lookups are in flight, which hold every promotion slot.
+1. At least 7 lookups hold promotion slots. A hit holds one until its
+   promotion transfer, and a miss until its miss decision.
 2. At least 4 lookups wait for the transfer of their response.
 3. At least 6 lookups in flight hold a credit claim. A hit holds its claim until
    its normal-priority cascade enters the cascade output register, or, when
@@ -727,10 +731,13 @@ cycle when the invalidation is complete. This happens at most 24 cycles after
 the first cycle in which the block sees ``fill_inv_valid`` with its ports
 open, whatever ``prom_grant`` and ``casc_credit`` do.
 
-Let cycle 0 be that first cycle. The invalidation is in progress from cycle 2
-to its transfer. In that time ``dmd_ready`` and ``fill_ready`` are low, and no
-allocation claims an entry from cycle 1 on. Lookups and fills transferred
-before cycle 2, and the bank reads already under way, finish first.
+Let cycle 0 be that first cycle. When ``fill_inv_valid`` is high as
+initialization ends, cycle 0 is the last cycle before ``cand_ready``,
+``dmd_ready`` and ``fill_ready`` rise. The invalidation is in progress from
+cycle 2 to its transfer. In that time ``dmd_ready`` and ``fill_ready`` are low,
+and no allocation claims an entry from cycle 1 on. Lookups and fills
+transferred before cycle 2, and the bank reads already under way, finish
+first.
 
 Let cycle t be the cycle of the transfer. The results are these.
 
@@ -832,12 +839,15 @@ must accept both and check that the counters agree with the one taken.
    * - Candidate against an outstanding entry for its line
      - The candidate is dropped as a duplicate, also when the entry is marked.
    * - Lookup against a candidate for the same line, which is not present
-     - A lookup transferred in the same cycle as the candidate or the cycle
-       after misses and drops it, so no request for that line leaves. A later
-       lookup, while the candidate is still in flight or outstanding, misses
-       and either drops the candidate or marks the entry that it has claimed,
-       whose fill is then discarded. The counter trains up once in either
-       case.
+     - A lookup transferred from the cycle before the candidate to the cycle
+       after it misses and drops it, so no request for that line leaves,
+       unless the candidate has been dropped for lack of room, in which case
+       there is no training. A later lookup, while the candidate is still in
+       flight or outstanding, misses and either drops the candidate or marks
+       the entry that it has claimed, whose fill is then discarded. The
+       counter trains up once in either case. A lookup transferred two or
+       more cycles before the candidate does not meet it, and the candidate
+       goes on.
    * - Lookup against the fill of its line
      - A lookup transferred before the fill misses, and the fill is discarded.
        A fill is installed in the cycle after its transfer when the fill
@@ -1092,11 +1102,11 @@ Counter reads
 A read of ``COUNT[i]`` sends a snapshot request to clk_l2 and holds
 ``apb_pready`` low until the value returns. The value is that of the counter in
 one clk_l2 cycle between the setup phase and the completion. The read completes
-with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when clk_l2 is in reset at its
-start or during it, or when no value has returned after 64 pclk cycles, so
-every counter read completes within 66 pclk cycles. The snapshot register has
-no reset and loads only on a request, so a clk_l2 reset during a read can make
-the read fail but cannot tear its value.
+with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 when ``STATUS.L2_IN_RESET`` is
+1 at its start or during it, or when no value has returned after 64 pclk
+cycles, so every counter read completes within 66 pclk cycles. The snapshot
+register has no reset and loads only on a request, so a clk_l2 reset during a
+read can make the read fail but cannot tear its value.
 
 An event is counted within 8 clk_l2 cycles of the port transfer or decision
 that shows it. Prefetch requests and promotions (counts 5 and 11) are counted

@@ -373,15 +373,16 @@ is stated in "Tours-IPB Ports and Registers", sections 4 to 6.
 2. A lookup is accepted only when a promotion slot, a response slot and a
    credit claim can be reserved for it, counting the lookups in flight, so a
    hit never waits for buffer space. The block has 7 promotion slots (the
-   output register and 6 buffer entries) and 4 response slots. A claim is held
-   until the miss decision or until the copy enters the cascade output
+   output register and 6 buffer entries) and 4 response slots. A promotion slot
+   is held until the miss decision or until the promotion transfer. A claim is
+   held until the miss decision or until the copy enters the cascade output
    register, and may count a credit that is still out at the L2. A line that
    fails its parity check has no copy and keeps its claim until it enters the
-   promotion output register, and so does a line whose copy a line
-   invalidation cancels. At most 6 claims are held, one for each buffer
-   entry, because a line whose copy waits for a credit cannot enter the
-   promotion output register. ``prom_valid`` for a lookup is raised only after
-   its response has been taken.
+   promotion output register, and so does a line whose copy a line invalidation
+   cancels. At most 6 claims are held, one for each buffer entry, because a
+   line whose copy waits for a credit cannot enter the promotion output
+   register. ``prom_valid`` for a lookup is raised only after its response has
+   been taken.
 3. A line is pinned from its hit decision or victim choice until its bank read
    and parity check are complete, so it is never chosen as a victim or
    overwritten meanwhile.
@@ -1065,7 +1066,6 @@ transferred to clk_l2, and leaves the counters and traffic running. The
 counter snapshot register has no reset and loads only on a request, so a
 clk_l2 reset during a read cannot tear it. "Tours-IPB Ports and Registers",
 section 7, gives what each reset shows at the ports.
-
 Modes
 -----
 
