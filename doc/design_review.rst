@@ -329,8 +329,10 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
      - Held. The clk_l2 reset clears the configuration's valid flag, whose
        synchronized copy starts a new transfer in pclk. After pulses of 6 ns
        and 2.4 ns with no pclk edge inside, the ports opened after 259
-       cycles with the programmed settings.
-     - ``+test=reset_l2``
+       cycles with the programmed settings. The crossing's acknowledges hold
+       through such a reset, so a configuration transfer, command or counter
+       snapshot that clk_l2 took before it is not taken again.
+     - ``+test=reset_l2``, ``+test=reset_short``, ``+test=reset_read``
    * - A5
      - Eight credits held from a lookup's acceptance until their return
        carry only 8 promotions in 11 cycles when the L2 takes the full 4

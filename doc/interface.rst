@@ -495,7 +495,10 @@ below in order and is dropped at the first one that rejects it.
    held by an outstanding entry, or by an earlier candidate that is still in
    the pipeline, the allocation queue or allocation.
 3. Allocation queue. The queue holds 4 candidates. A candidate that finds it
-   full is dropped for lack of room.
+   full is dropped for lack of room. A queued candidate that is dropped at a
+   later stage or by a lookup (section 4.3) leaves the queue in the cycle of
+   the drop, wherever it stands, so a candidate decided in that cycle can
+   take its place.
 4. Tag read. The candidate reads the four ways of its set and is dropped as a
    duplicate if its line is present (valid or pending in the tag array).
 5. Allocation. The candidate is dropped for lack of room if every way of its
@@ -943,6 +946,9 @@ Reset of clk_l2 alone
 
 A reset of clk_l2 alone clears every line, outstanding entry, queue, pipeline
 and counter, disarms parity injection, and restores ``CASC_CREDITS`` to 8.
+A reset too short for pclk to see, during which ``STATUS.L2_IN_RESET`` stays 0,
+does the same, and never repeats a configuration transfer or command that
+clk_l2 took before it.
 The filter counters are set to 2 by a sweep of the 256 filter words that the
 reset starts. The APB registers keep their values, and their transfer to
 clk_l2 starts when the reset ends. Initialization ends, and ``cand_ready``,

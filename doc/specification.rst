@@ -79,6 +79,14 @@ changes since then and the reason for each.
        ``rtl/`` holds release 1.2's function. Release 1.3 lays the
        block out again from ``rtl/`` to recover area and power, and a layout
        is made from ``rtl/`` alone.
+   * - ``f04030e``
+     - a candidate dropped in the allocation queue frees its slot in the
+       cycle of the drop (section 4), because a dropped candidate behind the
+       head held its place and later candidates were dropped for lack of
+       room. The crossing's acknowledges hold through a clk_l2 reset
+       (section 8), because a reset too short for pclk to see captured the
+       last configuration transfer again, repeating its commands, and loaded
+       the counter snapshot again while pclk read it.
 
 
 Design Overview
@@ -316,7 +324,14 @@ its limit exactly.
 Every candidate in the allocation queue has passed the filter. Each reads the
 four tags of its set, oldest first, when the tag read port is free, and is
 dropped if its line is present. Only the queue head allocates, so the tags it
-has read stay true while it waits. It claims a free table entry, at the latest
+has read stay true while it waits. The four entries stay in fixed slots, and
+an age matrix of six flops, one for each pair of slots, gives their order. A
+new candidate takes the lowest free slot and is the youngest. A candidate
+dropped by a lookup, at its tag read or for lack of room at the head frees its
+slot in the cycle of the drop, wherever it stands, and that slot can take the
+candidate decided in the same cycle. The queue is therefore full only while
+four candidates still wait in it, and the head and the tag read take the
+oldest, so requests leave in candidate order. It claims a free table entry, at the latest
 in the cycle after a fill frees one, so that an entry lives for the fill round
 trip plus at most 2 cycles. At the claim it
 chooses a victim from the per-line flops, writes the new tag with the pending
@@ -1049,13 +1064,13 @@ Resets
 ------
 
 Each reset pin is synchronized into its own domain by two plain scan flops.
-Every flop, the synchronizers included, is a scan flop with a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. The synchronized
-clk_l2 reset is part of the enable of the root gate and of every local gate,
-so a reset reaches the gated branch even when the gates were closed. The ready
-outputs ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are flops, and each
-is masked by the synchronized reset on its way to the pin, so the ports close
-in the first cycle of the synchronized reset.
+Every flop, the synchronizers included, is a scan flop, and every reset is
+synchronous, because no ASAP7 scan flop has an asynchronous one. The
+synchronized clk_l2 reset is part of the enable of the root gate and of every
+local gate, so a reset reaches the gated branch even when the gates were
+closed. The ready outputs ``cand_ready``, ``fill_ready`` and ``dmd_ready`` are
+flops, and each is masked by the synchronized reset on its way to the pin, so
+the ports close in the first cycle of the synchronized reset.
 
 A reset of clk_l2 alone clears lines, table, queues, pipelines and counters,
 restores the credits, and starts the filter sweep. The APB registers keep their
@@ -1066,6 +1081,16 @@ transferred to clk_l2, and leaves the counters and traffic running. The
 counter snapshot register has no reset and loads only on a request, so a
 clk_l2 reset during a read cannot tear it. "Tours-IPB Ports and Registers",
 section 7, gives what each reset shows at the ports.
+
+A clk_l2 reset may be shorter than a pclk cycle, and pclk then never sees it.
+The acknowledges of both handshakes therefore hold through a clk_l2 reset, so
+that a request that pclk still holds is not captured twice. The configuration
+acknowledge takes no new transfer while clk_l2 is in reset, and a transfer
+that arrives then is captured when the reset ends. The snapshot acknowledge is
+set only outside reset, so a snapshot that the reset cuts off is taken again
+after it, and one already acknowledged is never loaded again while pclk reads
+it.
+
 Modes
 -----
 
