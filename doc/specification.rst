@@ -692,7 +692,8 @@ and the turns carry most of the training. Each pair of turns writes back
 one entry and places the word of the oldest waiting update with up to two
 updates applied, so the turns keep at most about 2 updates in 8 cycles, 250
 per 1,000 cycles, against about 370 generated. The filter run kept 143 of
-368.
+368 in its stream of 2,800 cycles, and 133 of 373 are kept in steady state
+(Training loss, below).
 
 Training loss
 -------------
@@ -707,8 +708,13 @@ lost update is counted (counter 16).
 * With a candidate in every cycle and trigger PCs on more words than the
   cache holds, training is kept by updates that land in cached entries, by
   slot updates joined to words that are placed, by the free cycles and by
-  the turns. The filter run loses 225 updates per 1,000 cycles,
-  against 337 in release 1.1.
+  the turns. The filter run loses 225 of 368 updates per 1,000 cycles,
+  against 337 in release 1.1. The loss grows with the stream's length,
+  because the first cycles of a stream lose less. Streams of 10,000 and
+  20,000 cycles lose 2,394 of 3,758 and 4,795 of 7,490 updates, so the
+  10,000 cycles between them lose 240 of 373 updates per 1,000 cycles
+  (64%), which is the steady state (filter run with ``+filter_stream`` at
+  ``96b2246``, 24 entries).
 
 When all 8 entries are dirty and the candidates move to new words, each
 first turn writes back the entry at the turn pointer and frees it, and the
@@ -881,7 +887,10 @@ Figures
 
 The testbench prints each figure below as a ``FIGURE`` line. The limits are
 those of the sign-off configuration, which takes the decision rate from the
-filter run and the others from the workload run (``+test=workload``).
+filter run and the others from the workload run (``+test=workload``). The
+filter run's figures count one stream of 2,800 cycles with ``cand_valid`` held
+high and trigger PCs over all 256 words, from idle to idle. The plusarg
+``+filter_stream`` sets another length.
 
 .. list-table::
    :header-rows: 1
