@@ -70,11 +70,7 @@
       "+test=stray",
       "+test=random +seed=1",
       "+test=inclusion",
-      "+test=invalidate",
-      "+test=queue_drop",
-      "+test=queue_lookup",
-      "+test=reset_short",
-      "+test=reset_read"
+      "+test=invalidate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -332,7 +332,7 @@ outcome. Cases A2, A4, A5 and A6 held, and the design was left as it was.
        cycles with the programmed settings. The crossing's acknowledges hold
        through such a reset, so a configuration transfer, command or counter
        snapshot that clk_l2 took before it is not taken again.
-     - ``+test=reset_l2``, ``+test=reset_short``, ``+test=reset_read``
+     - ``+test=reset_l2``
    * - A5
      - Eight credits held from a lookup's acceptance until their return
        carry only 8 promotions in 11 cycles when the L2 takes the full 4
