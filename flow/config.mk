@@ -119,6 +119,11 @@ export HOLD_SETUP_MARGIN      = 35
 export VT_RECOVERY_SLACK      = 60
 export VT_RECOVERY_FLOOR      = 45
 
+# The ECO round delays a clock leaf whose port registers it finds more than
+# ECO_PORT_EARLY (ps) ahead of the registers' mean at SS, inside the
+# specification's 30 ps for the port registers.
+export ECO_PORT_EARLY         = 25
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -258,6 +258,76 @@ puts [format "ECO: %d of %d clock gates changed, %.4f mW less at the clock's act
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------------------
+# Early leaves of the port registers
+# ------------------------------------------------------------------------------
+# On the extracted wires of the layout of f04030e, two small leaves of the
+# free branch clocked 13 port registers 33 to 35 ps ahead of the registers'
+# mean at SS, where the clock tree step had read 13 ps on the placement's
+# wires. A buffered leaf whose port registers lie more than ECO_PORT_EARLY
+# ahead gets one more buffer before its driver, about 25 ps at SS, ahead of
+# hold repair. Sign-off's functional mode holds scan_en low, so it is held
+# here while the port registers are found.
+set_case_analysis 0 [get_ports scan_en]
+set port_registers [dict create]
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set port_registers [get_full_name [$pin instance]] 1
+    }
+}
+foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+        if {![$pin is_top_level_port]} {
+            dict set port_registers [get_full_name [$pin instance]] 1
+        }
+    }
+}
+unset_case_analysis [get_ports scan_en]
+
+# Earliest and latest port register of each leaf at SS, against the mean
+proc port_leaves {port_registers} {
+    set registers {}
+    set leaves [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks clk_l2] slow] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        lappend registers $time
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+            dict lappend leaves [[$inst findITerm CLK] getNet] $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set offsets [dict create]
+    dict for {net times} $leaves {
+        dict set offsets $net [list [expr {[tcl::mathfunc::min {*}$times] - $mean}] \
+                                    [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+    }
+    return $offsets
+}
+
+set microns [$block getDbUnitsPerMicron]
+foreach {net offsets} [port_leaves $port_registers] {
+    if {[lindex $offsets 0] >= -$::env(ECO_PORT_EARLY)} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        error [format "ECO: leaf %s is %.1f ps early behind %s, which is no buffer" \
+                   [$net getName] [lindex $offsets 0] [[$driver getMaster] getName]]
+    }
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [$driver getName]/A] \
+        -buffer_name port_leaf_delay -net_name port_leaf_delay \
+        -location [list [expr {double([$box xMin]) / $microns}] [expr {double([$box yMin]) / $microns}]]
+    puts [format "ECO: leaf %s at %+.1f ps, a buffer before %s" [$net getName] [lindex $offsets 0] [$driver getName]]
+}
+set leaves [dict values [port_leaves $port_registers]]
+set earliest [tcl::mathfunc::min {*}[lmap offsets $leaves {lindex $offsets 0}]]
+set latest [tcl::mathfunc::max {*}[lmap offsets $leaves {lindex $offsets 1}]]
+puts [format "ECO: port registers %+.1f to %+.1f ps from the registers' mean at SS" $earliest $latest]
+
 # On these wires only real hold misses are mended, with the hold cells freed
 # as in the clock tree step. With sign-off's parasitics read, the flow's timer
 # agreed with sign-off's within 1.0 ps at the macro inputs and 2.0 ps at the
