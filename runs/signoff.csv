@@ -31,21 +31,21 @@ tours_ipb,bench_workload_end_ns,5007
 tours_ipb,bench_workload_start_ns,1010
 tours_ipb,bench_workload_training_lost_per_kcycle,0
 tours_ipb,bench_workload_training_updates_per_kcycle,358
-tours_ipb,cell_area_um2,9681.02
+tours_ipb,cell_area_um2,9709.03
 tours_ipb,core_area_um2,30254.5
 tours_ipb,die_area_um2,32123.1
 tours_ipb,excepted_endpoints,321
 tours_ipb,exceptions,21
-tours_ipb,hold_slack_ns,0.001104
+tours_ipb,hold_slack_ns,0.001082
 tours_ipb,max_delays_ns,1
 tours_ipb,period_ns,1.17647
-tours_ipb,power_mw,20.0775
+tours_ipb,power_mw,20.0475
 tours_ipb,prefetch_efficiency,0.94
-tours_ipb,setup_slack_ns,0.041461
-tours_ipb,standard_cell_power_mw,4.82602
-tours_ipb,synth_cells,44723
-tours_ipb,timed_endpoints,97722
-tours_ipb,wire_length_um,624871
+tours_ipb,setup_slack_ns,0.04159
+tours_ipb,standard_cell_power_mw,4.79331
+tours_ipb,synth_cells,45254
+tours_ipb,timed_endpoints,97707
+tours_ipb,wire_length_um,611671
 tours_ipb_eco,bench_aged_lookup_promote_cycles,6
 tours_ipb_eco,bench_candidates_per_kcycle,1000
 tours_ipb_eco,bench_filter_change_gap_lost_late,0
