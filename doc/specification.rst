@@ -16,11 +16,10 @@ produced unused prefetches.
 
 The block is implemented flat, as one level with top module ``tours_ipb``, on
 ASAP7 with the metal stack cut to M1 to M7, at 850 MHz. It holds nine SRAM
-macros and about 51,600 cells after placement, which the clock tree and hold
-repair take to about 54,400 in release 1.3 (section 11.1), besides 419 spare
-cells. The ports, registers, counters
-and every rule that is visible at them are given in the document "Tours-IPB
-Ports and Registers".
+macros and about 52,000 cells after placement, which the clock tree and hold
+repair take to about 54,600 in release 1.4 (section 11.1), besides 419 spare
+cells. The ports, registers, counters and every rule that is visible at them
+are given in the document "Tours-IPB Ports and Registers".
 
 The RTL was frozen at commit ``32694cf``. A later change to it needs a reason
 from a sign-off report, a review or a failing test. The table below lists the
@@ -1153,7 +1152,17 @@ path loses the insertion delay of the tree, so the idle detector sits beside
 the root gate. Every gate is transparent when ``scan_en`` or ``scan_mode`` is 1.
 
 The root gate adds insertion delay to the gated branch, so the tree must balance
-the free and gated branches to within 30 ps at the port registers.
+the free and gated branches to within 30 ps at the port registers. The clock
+tree step balances them on the placement's wires, where the extracted wires
+can differ by 20 ps at a small leaf. The ECO round therefore reads the port
+registers again on parasitics extracted as sign-off extracts them, and puts a
+BUFx2 before the driver of each buffered leaf whose port registers lie more
+than 25 ps ahead of the registers' mean at SS, which delays that leaf by
+about 25 ps. In the release layout of release 1.4 it delayed the two free
+leaves of the fill buffer's control and of the demand and invalidation
+ports, which lay 32.6 and 35.2 ps ahead, and sign-off then found every port
+register within 24.7 ps of the mean at SS (run record "Queue Drops and Short
+clk_l2 Resets").
 
 Each macro is clocked through a buffer of its own beside its clock pins. The
 table below gives the aim of each macro's clock against the mean clock arrival
@@ -1189,21 +1198,20 @@ trims what the feed leaves. Of the sizes BUFx4f to BUFx16f that keep the slew
 at the macro's clock pins within 75 ps at SS (about 48 ps at TT), the one
 whose arrival is nearest the aim is taken.
 
-In the release layout of release 1.3 (``make signoff`` from a clean checkout
-of ``d14bf70``) the clock tree step placed the four data macros 15.8 to
-25.5 ps ahead of the registers' mean at SS, the tag macros 10.1 to 27.5 ps
-ahead and the filter macro 6.8 ps ahead, on the placement's wires. Tag way 3
-is 9.9 ps short of its aim and the filter macro 6.8 ps past its aim, because
-the feeds within 60 um arrive in steps of one buffer stage that the
-buffer's size does not fully trim. Neither costs a hold cell: of the 187
-hold cells that mend macro inputs in that layout, every one ends at a data
-macro (``checks/cell_classes.py --macro-ends`` on its routed netlist, which
-``make checks`` runs), 101 and 122 of them reaching the two macros of half 0, which are
-clocked 25.5 and 22.1 ps ahead (some reach more than one input). The
-filter macro's earlier clock takes up to 6.8 ps from its write data path,
-which is not among the three worst setup paths of that layout's sign-off,
-the third of which has +44.4 ps at SS (run record "Area and Power
-Recovery").
+In the release layout of release 1.4 (``make signoff`` from a clean checkout
+of ``b754c84``) the clock tree step placed the four data macros 19.4 to
+24.9 ps ahead of the registers' mean at SS, the tag macros 14.0 to 19.2 ps
+ahead and the filter macro 4.7 ps ahead, on the placement's wires. Tag way 2
+is 6.0 ps short of its aim and the filter macro 4.7 ps past its aim, because
+the feeds within 60 um arrive in steps of one buffer stage that the buffer's
+size does not fully trim. Neither costs a hold cell: the 44 hold cells that
+mend macro inputs in that layout all end at data macros
+(``checks/cell_classes.py --macro-ends`` on its routed netlist, which ``make
+checks`` runs), 22 and 13 of them reaching the two macros of half 0, which
+are clocked 22.5 and 19.4 ps ahead. The filter macro's earlier clock takes up
+to 4.7 ps from its write data path, which is not among the three worst setup
+paths of that layout's sign-off, the third of which has +43.9 ps at SS (run
+record "Queue Drops and Short clk_l2 Resets").
 
 The clock tree step fails when a macro is clocked more than 40 ps ahead of the
 registers' mean or more than 5 ps after it at SS, read on the placement's
@@ -1598,11 +1606,10 @@ captured late. A hold margin of 4 ps after the clock tree saved about 2,000
 hold cells but left sign-off hold misses into the data macros, so releases
 1.0 to 1.2 repaired all ends to 10 ps (run record "Cells Added After
 Placement"). Release 1.3 sets the margin for each class of end (section
-10.1). Its release layout (built from ``d14bf70``) places at 51,642 standard
-cells and routes at 54,491, with 2,373 hold cells and without the 419 spare
-cells,
-counted by ``checks/cell_classes.py`` (run record "Area and Power
-Recovery").
+10.1). The release layout of release 1.4 (built from ``b754c84``) places at
+51,998 standard cells and routes at 54,582, with 1,907 hold cells and without
+the 419 spare cells, counted by ``checks/cell_classes.py`` (run record "Queue
+Drops and Short clk_l2 Resets").
 
 Macro placement
 ---------------
