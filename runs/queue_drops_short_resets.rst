@@ -165,6 +165,11 @@ the project passed.
    PASS  goals        10 of 10 items passed, 0 s
    SIGNOFF PASS tours_ipb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/tours_ipb.toml --release -j 10`` on the same build,
+from a second checkout where the ``lock`` check compares the locked files,
+ended in SIGNOFF PASS with 29 checks passed in 41 minutes, ``lock`` (3
+items) and ``record`` (49 items) among them.
+
 The ECO round's new step found the same two leaves and inserted the same two
 buffers as on the trial:
 
