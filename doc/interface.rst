@@ -526,7 +526,8 @@ saturates at 0 and 3. The updates are these.
 * Up, on a demand lookup that is the first to mark an outstanding entry
   (section 4.3).
 * Up, on a demand lookup that meets a candidate of its line before
-  allocation, also one that the filter drops (section 4.3).
+  allocation, also one that the filter drops if the lookup is transferred no
+  later than the candidate (section 4.3).
 * Down, on the choice of a valid, unreferenced victim with good tag parity.
 
 A candidate's filter decision includes every update that was triggered before
@@ -612,8 +613,9 @@ outstanding entry misses and marks the entry, so that its fill is discarded.
 A lookup whose line is held by a candidate that has not yet claimed an entry
 misses and drops that candidate. In both cases the candidate's counter trains
 up, but only for the first lookup that marks the entry or drops the candidate.
-A lookup that meets a candidate which the filter drops also trains its counter
-up, and the candidate is counted as filtered.
+A lookup transferred in the cycle before a candidate that the filter drops, or
+in its cycle, also trains its counter up, and the candidate is counted as
+filtered. A lookup in the cycle after such a candidate does not meet it.
 
 ``dmd_ready`` is driven from a flop, so it reflects the lookups in flight at
 the end of the cycle before. A lookup is in flight from its transfer until its
@@ -850,7 +852,8 @@ must accept both and check that the counters agree with the one taken.
        the entry that it has claimed, whose fill is then discarded. The
        counter trains up once in either case. A lookup transferred two or
        more cycles before the candidate does not meet it, and the candidate
-       goes on.
+       goes on. A candidate that the filter drops is met only by a lookup
+       transferred in the cycle before it or in its cycle.
    * - Lookup against the fill of its line
      - A lookup transferred before the fill misses, and the fill is discarded.
        A fill is installed in the cycle after its transfer when the fill
