@@ -617,6 +617,13 @@ A lookup transferred in the cycle before a candidate that the filter drops, or
 in its cycle, also trains its counter up, and the candidate is counted as
 filtered. A lookup in the cycle after such a candidate does not meet it.
 
+A lookup makes at most one training update. When it meets more than one
+candidate of its line, in the allocation queue, at the filter decision or at
+the filter read, only the counter of the oldest of them trains up. A lookup
+that is the first to mark an outstanding entry trains that entry's counter
+only, also when it meets candidates of its line. Counter 14 counts each
+update once.
+
 ``dmd_ready`` is driven from a flop, so it reflects the lookups in flight at
 the end of the cycle before. A lookup is in flight from its transfer until its
 response transfer if it misses, or until its promotion transfer if it hits.
