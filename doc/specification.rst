@@ -86,6 +86,10 @@ changes since then and the reason for each.
        (section 8), because a reset too short for pclk to see captured the
        last configuration transfer again, repeating its commands, and loaded
        the counter snapshot again while pclk read it.
+   * - ``e3ff246``
+     - a lookup that meets several candidates of its line trains only the
+       oldest one's counter (section 6), because the OR of their filter
+       indices trained the counter of an unrelated PC.
 
 
 Design Overview
@@ -457,7 +461,9 @@ The buffer applies the scheme with these changes.
   per-line referenced bit tells a used line from an unused one.
 * The counter is trained up on a line's first promotion, and also when a
   demand lookup meets an outstanding prefetch or a candidate for its line,
-  since such a prefetch was useful but late.
+  since such a prefetch was useful but late. Such a lookup trains one
+  counter, that of the entry it marks first or else that of the oldest
+  candidate it meets.
 * A candidate passes when its counter is at least ``THRESHOLD`` (2 at reset).
   Counters start at 2.
 * A counter below the threshold would never rise again, because its candidates
