@@ -1422,6 +1422,11 @@ The margins follow from the differences as below.
   of 2 ps covers. Without the vias' resistance, sign-off found ends 1.2 ps
   short at that aim on a trial. The round drops the extra uncertainty at the
   macro clock pins and reads the fill inputs' delay afresh.
+* Hold round. The ECO round routes the nets that it changed again, so their
+  ends see wires that its repair did not read. The hold round extracts the
+  round's block in the same way and mends only the ends that miss hold, to
+  the aim of 2 ps, with every cell locked in place, and routes the nets whose
+  pins changed. With no end missing it changes nothing.
 
 Each hold repair in the clock tree step and the ECO round is followed by a
 slew repair and a second hold repair. A hold cell that drives write data into

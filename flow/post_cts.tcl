@@ -595,12 +595,14 @@ if {$traced != $scan_flops} {
     error "post_cts.tcl: $traced flops traced on the chains, $scan_flops scan flops"
 }
 
-# Each link goes to one of the next 30 flops of the placed order, the nearest
-# once a change of leaf is priced at 10 um of wire. A change to a leaf that
-# arrives at least 10 ps earlier at the fast corner is free, since the capture
+# Each chain visits all of its flops on one clock leaf before it moves to the
+# next leaf, so a chain changes leaf about once for each leaf that it holds.
+# Within a leaf each link goes to the nearest flop left. Leaving a leaf, it
+# goes to the nearest flop of another leaf once a change to a leaf that does
+# not lead is priced at leaf_change of wire. A change to a leaf that arrives at
+# least leaf_lead ps earlier at the fast corner is free, since the capture
 # clock then leads the launch by more than the derates on the unshared
 # branches take.
-set window      30
 set leaf_change [expr {10.0 * $dbu}]
 set leaf_lead   10.0
 
@@ -638,22 +640,46 @@ set chain 0
 foreach members $chains {
     set first [lindex $members 0]
     set last  [lindex $members end]
-    set middle [lrange $members 1 end-1]
+    set groups [dict create]
+    foreach inst [lrange $members 1 end-1] {
+        dict lappend groups [leaf_of $inst] $inst
+    }
     set order [list $first]
-    while {[llength $middle]} {
+    while {[dict size $groups]} {
         set previous [lindex $order end]
-        set best 0
+        set leaf [leaf_of $previous]
+        set best ""
         set best_cost inf
-        for {set index 0} {$index < min($window, [llength $middle])} {incr index} {
-            set candidate [lindex $middle $index]
-            set cost [expr {[distance $previous $candidate] + [leaf_cost $previous $candidate]}]
-            if {$cost < $best_cost} {
-                set best $index
-                set best_cost $cost
+        if {[dict exists $groups $leaf]} {
+            # The nearest flop left on the same leaf
+            foreach candidate [dict get $groups $leaf] {
+                set cost [distance $previous $candidate]
+                if {$cost < $best_cost} {
+                    set best $candidate
+                    set best_cost $cost
+                }
+            }
+        } else {
+            # The nearest flop of another leaf, with the price of the change
+            dict for {other insts} $groups {
+                set price [leaf_cost $previous [lindex $insts 0]]
+                foreach candidate $insts {
+                    set cost [expr {[distance $previous $candidate] + $price}]
+                    if {$cost < $best_cost} {
+                        set best $candidate
+                        set best_cost $cost
+                    }
+                }
             }
         }
-        lappend order [lindex $middle $best]
-        set middle [lreplace $middle $best $best]
+        lappend order $best
+        set leaf [leaf_of $best]
+        set rest [lsearch -all -inline -not -exact [dict get $groups $leaf] $best]
+        if {[llength $rest]} {
+            dict set groups $leaf $rest
+        } else {
+            dict unset groups $leaf
+        }
     }
     lappend order $last
 
