@@ -305,6 +305,15 @@ macros. A run that stopped before layout has "not run" in the layout columns.
      - 0 edges
      - 0
      - 9,709 (sign-off), 54,582
+   * - release run of release 1.5 (power goal missed)
+     - ``82036fe``
+     - GDS, sign-off
+     - +43.5 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0 edges
+     - 0
+     - 9,722 (sign-off), 54,409
 
 The records below give the cause and the fix of each run that changed the
 design or the flow.
@@ -344,6 +353,10 @@ Record                             Subject
 ``queue_drops_short_resets.rst``   release 1.4: queue drops and short clk_l2
                                    resets mended, early port leaves, and the
                                    clean-checkout sign-off
+``lookup_training.rst``            release 1.5: one training update per
+                                   lookup, scan order by clock leaf, hold
+                                   round, and the clean-checkout sign-off,
+                                   which missed the power goal
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run

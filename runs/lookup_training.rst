@@ -1,0 +1,211 @@
+.. ------------------------------------------------------------------------------
+.. lookup_training.rst     release 1.5: one training update per lookup, scan
+..                         order by clock leaf, hold round
+.. ------------------------------------------------------------------------------
+
+==========================================
+Lookup Training with Several Candidates
+==========================================
+
+.. sectnum::
+   :suffix: .
+
+Release 1.5 mends one fault of release 1.4: a demand lookup that met two or
+more candidates of its line trained the filter counter at the OR of their
+indices, which can be the counter of an unrelated PC. This record gives the
+fault, the mend and its test, and the layout of the mended RTL, on which the
+flow's scan order and a new hold round brought the block back under its cell
+target and met hold. Its release run missed one sign-off goal, the
+standard-cell power at the workload, so release 1.5 is not signed off.
+
+A Lookup Meeting Several Candidates
+===================================
+
+"Tours-IPB Ports and Registers", section 4.1, trains a counter up on a demand
+lookup that meets a candidate of its line before allocation, and section 6
+lets a lookup transferred from the cycle before a candidate to the cycle
+after it meet it. A lookup's tag read is compared in one cycle against the
+candidates in the allocation queue, in the filter decision stage and in the
+filter read's port register. ``rtl/ipb_cand_pipe.sv`` of release 1.4 formed
+the training index as the OR of the indices of every candidate met in that
+cycle, and ``rtl/ipb_demand.sv`` made one update with it. With candidates of
+PC indices 0x701 and 0x702 met together, the update went to 0x703.
+
+Commit ``e3ff246`` trains only the oldest candidate met: the queue entry that
+matches, since the queue holds a line at most once, else the decision stage,
+else the port register. The lookup still makes one update, and counter 14
+counts it once. A lookup that is the first to mark an outstanding entry trains
+that entry's counter only, as before. An assertion holds that at most one
+queue entry matches. The reference model (``25d454a``) trains the same
+counter, and counts a candidate transferred in the cycle before the lookup as
+met for certain only where it surely passed the filter. "Ports and
+Registers", sections 4.1 and 4.3, now say which counter a lookup trains
+(``db7ff41``, ``9ea5e19``).
+
+The races run of the testbench gained five phases (``610c0d2``), each a
+lookup that meets two or three candidates of its line, with different PCs,
+at ``THRESHOLD`` 3: filtered candidates at the decision and the filter read;
+a queued candidate with one at the decision; a queued one with one at the
+filter read; all three; and lookups one cycle before, in and after the
+candidate's cycle. After each, a candidate of a fresh line with each PC shows
+which counters trained, and counter 14 must rise by one.
+
+On the RTL of release 1.4 (``rtl/ipb_cand_pipe.sv`` of ``4e3143f`` in a
+checkout of the testbench's commit) ``make bench-entries`` failed the races
+run at 16, 24 and 32 entries with 10 check failures and 5 model mismatches
+each, and passed the other 33 runs. At 24 entries:
+
+.. code-block:: text
+
+   CHECK FAILED cycle 28311: filtered at the decision and the filter read: candidates with the oldest index 701 filtered at THRESHOLD 3
+   CHECK FAILED cycle 28311: filtered at the decision and the filter read: candidate with index 703 passed at THRESHOLD 3
+   CHECK FAILED cycle 28427: queue and decision: candidate with index 713 passed at THRESHOLD 3
+   CHECK FAILED cycle 28543: queue and filter read: candidate with index 723 passed at THRESHOLD 3
+   CHECK FAILED cycle 28659: queue, decision and filter read: candidate with index 737 passed at THRESHOLD 3
+   CHECK FAILED cycle 28776: three consecutive cycles: candidate with index 747 passed at THRESHOLD 3
+   MODEL MISMATCH cycle 31012: cycle 28262: prefetch of 0000027db8 with counter 2 below threshold 3 and probes off
+   BENCH FAIL races: 10 check failures, 5 model mismatches
+
+With ``e3ff246`` all 36 runs pass. The counter 14 check was seen to fail on a
+copy of the RTL that makes no training update ("counter 14 is 107, expected
+108"). The five phases add about 2,200 cycles to the races run.
+
+First Layout of the Mended RTL
+==============================
+
+A clean checkout of ``e3ff246`` laid out with the flow of release 1.4
+(``make pnr-final views NUM_CORES=8``) gave 55,463 standard cells, over the
+specification's target of 54,600, and sign-off's slack check missed hold at
+FF at 4 of 31,359 ends:
+
+.. code-block:: text
+
+   hold -0.865 ps at FF, u_core.u_prom.g_entry[5].line_q[0] QN to u_core.u_casc.g_slot[2].line_q[0]/SI (func, shift, capture)
+
+Setup at SS was +42.6 ps. Synthesis gave 45,677 cells, 414 more than
+release 1.4, 388 of them inverters, most at flop outputs in the candidate
+pipeline and the filter; the mend itself adds a 12-bit two-way select. The
+worst setup path now runs from ``u_core.u_tag.rd_line[11]`` through the
+line compare and the select into ``u_core.u_demand.up_index``. The block
+placed at 52,570 cells in place of 51,998, and hold cells rose from 1,907 to
+2,287, with scan links taking 1,443 of them in place of 978.
+
+Scan order by clock leaf
+------------------------
+
+The clock tree step walks each chain again after the tree is built. Its walk
+took the nearest of the next 30 flops of the placed order, with a change of
+leaf priced at 10 um of wire. On this layout it left 7,656 links between
+leaves and 7,346 into a leaf that does not lead by 10 ps at FF, and each such
+link has almost no wire, so the derates on the two leaves' unshared branches
+took its hold slack. Commit ``521ea4f`` walks each chain leaf by leaf: it
+visits all of its flops on one leaf, nearest first, before it moves to the
+nearest flop of another leaf, with a leaf that leads by 10 ps free and any
+other priced at 10 um as before. The clock tree step's log on the same
+placement:
+
+.. code-block:: text
+
+   Scan order: 12203 links between leaves before, 1631 after
+   Scan order: 11966 links into a leaf that does not lead by 10.0 ps before, 1541 after
+   Scan order: 45893 um of chain before, 62357 um after
+
+The step's hold repair inserted 809 cells in place of 1,622, and the routed
+block's scan link hold cells fell from 1,443 to 265. The chains grew by
+4.8 mm of wire.
+
+Hold round
+----------
+
+The ECO round repairs hold on sign-off's parasitics and then routes the nets
+that it changed again, so their ends see wires that its repair did not read.
+The miss above was one of them. Commit ``521ea4f`` adds a hold round after
+the ECO round (``flow/eco_hold.tcl``): it extracts the round's block as
+sign-off does, mends only the ends that miss hold, to the aim of 2 ps, with
+every cell locked, and routes the nets whose pins changed. On the first
+layout it logged:
+
+.. code-block:: text
+
+   ECO hold: 13 ends under zero, worst -1.06 ps
+   [INFO RSZ-0046] Found 48 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 52 hold buffers.
+
+On the layout with the new scan order it found no end under zero (worst
++1.57 ps) and changed nothing, and sign-off's slack check on that layout
+passed with setup +43.5 ps at SS and hold +1.7 ps at FF.
+
+Release Run
+===========
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 NUM_CORES=8`` on a
+clean checkout of ``82036fe`` with an empty build folder built every stage
+and ran sign-off's ``--record`` run and the project's own checks. Every own
+check passed. Sign-off ended as below, with every check passed but the goals:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 394 s
+   PASS  clocks       24 of 24 items passed, 2359 s
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail standard_cell_power_mw: 4.8758 (at most 4.8386)
+   SIGNOFF FAIL tours_ipb (not signed off): 26 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures give setup +43.5 ps at SS and hold +1.7 ps at FF. The run
+rewrote ``runs/signoff.csv`` in its own checkout; that file was not taken
+into the repository, which keeps release 1.4's record. The ``--release`` run
+was not made.
+
+The table below compares the layout with release 1.4's release run
+(``b754c84``). The cell counts are ``checks/cell_classes.py``'s on the
+routed netlist, and the power by class is ``make power-classes``'s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - ``b754c84``
+     - ``82036fe``
+   * - setup slack, ``func`` at SS
+     - +41.6 ps
+     - +43.5 ps
+   * - hold slack at FF, every mode
+     - +1.1 ps
+     - +1.7 ps
+   * - standard-cell power at the workload
+     - 4.793 mW
+     - 4.876 mW
+   * - hold cells (scan links, fill inputs, macro inputs, other)
+     - 1,907 (978, 679, 44, 206)
+     - 1,141 (265, 516, 199, 161)
+   * - standard cells, placed / routed
+     - 51,998 / 54,582
+     - 52,570 / 54,409
+   * - synthesis cells (sign-off's ``synth_cells``)
+     - not taken from the record
+     - 45,668
+   * - repair buffers and their power
+     - 6,944, 0.7919 mW
+     - 7,232, 0.8397 mW
+   * - other logic and its power
+     - 29,888, 0.6138 mW
+     - 30,166, 0.6420 mW
+   * - hold cells' power
+     - 0.0249 mW
+     - 0.0376 mW
+
+The power rose by 0.083 mW, of which the repair buffers take 0.048 mW and
+the other logic 0.028 mW, and release 1.4 had met the goal by 0.046 mW. The
+cause was not traced: the larger synthesis of the mended RTL, the repair
+buffers of its new critical path and the longer scan links, which toggle
+with their flops in the functional mode, are candidates, and none was
+measured alone.
+
+Not run: the macros have typical-only views, so the IR drop, the power and
+every path through a macro are estimates. The hold round was seen to mend
+misses only on the first layout of ``e3ff246``, which was judged by the
+router's log and not by sign-off; on the release layout it found none. The
+new scan order was not compared with the old one on any RTL but that of
+``e3ff246``. The differences in synthesis between release 1.4 and the mended
+RTL beyond the select were not traced further.
