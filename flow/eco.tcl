@@ -544,6 +544,57 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $moved] cells new, resized or moved, $changed nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# With the size recovery the round routes about 6,000 nets again, and on the
+# layout of d4eaaf5 two gcell edges were left one track over their derated
+# capacity, with free tracks on both, at the same place in two trials. The
+# nets that the report names at each such edge are routed once more, with the
+# other routes in place, up to three times, and the markers are cleared
+# before each time, so that the overflow check judges the last route alone.
+proc congestion_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regsub {^net:} $source {} name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set category [$block findMarkerCategory "Global route"]
+    if {$category eq "NULL" || [$category getMarkerCount] == 0} break
+    set report [expr {$pass == 1 ? "congestion_eco.rpt" : "congestion_eco_[expr {$pass - 1}].rpt"}]
+    set names [congestion_nets $::env(REPORTS_DIR)/$report]
+    if {![llength $names]} {
+        error "ECO: [$category getMarkerCount] congestion markers and no nets in $report"
+    }
+    odb::dbMarkerCategory_destroy $category
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "ECO: net $name of $report is not in the block"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [llength $names] nets at gcell edges over capacity routed again, pass $pass"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
+}
 source $::env(POST_GLOBAL_ROUTE_TCL)
 
 # ------------------------------------------------------------------------------
