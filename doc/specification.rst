@@ -1460,13 +1460,8 @@ keeps, on the step's own wires.
      - a gate takes a cell of less power only if no pin of the gate and of
        the cells below it falls under 45 ps where it was above
      - hold repair follows and mends the ends that a later clock leaves short
-   * - size recovery, ECO round after its last setup repair
-     - a cell with 45 ps of setup slack at its pins takes the next smaller
-       cell of the same function, threshold and pins, and the next after it
-     - a size is kept only if all paths through the cell keep 45 ps and the
-       slew at its loads stays within 250 ps at SS
    * - threshold recovery, ECO round after detailed routing
-     - a cell with 45 ps of setup slack at its pins takes the next higher
+     - a cell with 60 ps of setup slack at its pins takes the next higher
        threshold
      - the change is kept only if all paths through the cell keep 45 ps
 
@@ -1492,16 +1487,6 @@ The reasons are given below.
 * Threshold recovery keeps 45 ps, 10 ps more than the round's setup aim,
   because a floor of 25 ps left sign-off's setup at +18.4 ps on a trial. A
   higher threshold only adds hold slack.
-* Size recovery keeps the same 45 ps. Setup repair sizes a cell up for the
-  worst path through it at that moment and does not size it back once later
-  changes have given the path slack. On the routed layout of ``d4eaaf5``,
-  with sign-off's parasitics and workload activity, smaller sizes for the
-  3,349 cells that kept 45 ps lowered the standard cells' power at the
-  workload from 4.876 to 4.822 mW, against 0.010 mW for a threshold
-  recovery that starts at 45 ps in place of 60 ps. The router's own power
-  recovery, at setup margins of 25 to 40 ps, took all of its changes back
-  on the same layout. Design repair follows the size recovery, and the hold
-  round mends the ends that the smaller input loads leave short.
 * Clock gate recovery keeps the same 45 ps. Each gate takes, among the gate
   cells at its threshold or a higher one and in order of the timer's power
   at the clock's activity (the gate, the cell that drives its clock pin and

@@ -112,15 +112,12 @@ export ECO_HOLD_AIM           = 2
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SETUP_MARGIN      = 35
 
-# The ECO round makes cells smaller, and raises the threshold of SLVT and LVT
-# cells, where their paths keep VT_RECOVERY_SLACK of setup slack (ps), and
-# keeps VT_RECOVERY_FLOOR on every path. A floor of 25 ps left sign-off's
-# setup at +18.4 ps on a trial, so the floor keeps 10 ps more than the ECO
-# round's setup aim. A smaller cell keeps the slew at its loads under
-# SIZE_RECOVERY_SLEW (ps) at SS, 70 ps inside the library's 320 ps.
-export VT_RECOVERY_SLACK      = 45
+# The ECO round raises the threshold of SLVT and LVT cells whose paths keep
+# VT_RECOVERY_SLACK of setup slack (ps), and keeps VT_RECOVERY_FLOOR on every
+# path. A floor of 25 ps left sign-off's setup at +18.4 ps on a trial, so the
+# floor keeps 10 ps more than the ECO round's setup aim.
+export VT_RECOVERY_SLACK      = 60
 export VT_RECOVERY_FLOOR      = 45
-export SIZE_RECOVERY_SLEW     = 250
 
 # The ECO round delays a clock leaf whose port registers it finds more than
 # ECO_PORT_EARLY (ps) ahead of the registers' mean at SS, inside the

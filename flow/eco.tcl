@@ -375,113 +375,6 @@ set ::env(SETUP_SLACK_MARGIN) $setup_aim
 repair_timing_helper -setup
 set ::env(HOLD_SETUP_MARGIN) $setup_aim
 
-# ------------------------------------------------------------------------------
-# Size recovery
-# ------------------------------------------------------------------------------
-# Setup repair sizes buffers and inverters up for the worst path through them
-# and never sizes them back once later moves have given those paths slack. On
-# the routed layout of d4eaaf5, with sign-off's parasitics and workload
-# activity, a smaller size for each cell whose pins kept VT_RECOVERY_FLOOR of
-# setup slack lowered the standard cells' power from 4.876 to 4.822 mW, and
-# the 2,830 buffers and inverters among the 3,349 cells gave 0.046 mW of it
-# in their own power, the other gates 0.002 mW. The repair's own power
-# recovery, at setup margins of 25 to 40 ps, took all of its changes back on
-# the same layout. Made smaller here in every kind of gate, 4,764 cells took
-# 8,811 nets to route again, and global routing overflowed at 2 gcell edges.
-# So each buffer and inverter off the clock network, other than spares, whose
-# pins keep VT_RECOVERY_SLACK of setup slack takes the next smaller buffer or
-# inverter of its threshold, and the next after it, until a path through it
-# would fall under VT_RECOVERY_FLOOR or a pin on its output net would see a
-# slew over SIZE_RECOVERY_SLEW (ps) at SS; the last size that kept both
-# stays. Sizes on the cell list's barred patterns are not taken. Design
-# repair then mends any load that a smaller cell cannot drive, and the hold
-# round mends the ends that the smaller input loads make short.
-proc clock_cell {inst} {
-    set name [get_full_name $inst]
-    return [expr {[string match ICG* [get_property $inst ref_name]]
-                  || [string match clkbuf* $name] || [string match clkload* $name]
-                  || [string match macro_clock* $name]}]
-}
-
-proc worst_setup_slack {inst} {
-    set worst inf
-    foreach pin [get_pins -of_objects $inst] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-proc worst_output_slew {inst} {
-    set worst 0
-    foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin direction] ne "output"} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        foreach load [get_pins -quiet -of_objects $net] {
-            set slew [get_property $load slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    return $worst
-}
-
-# Smaller buffers or inverters of the same threshold and pins, largest first
-set smaller_cells [dict create]
-proc smaller_cells {master} {
-    global smaller_cells
-    if {[dict exists $smaller_cells $master]} {
-        return [dict get $smaller_cells $master]
-    }
-    set found {}
-    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
-    if {$lib_cell ne "" && [regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
-        set area [get_property $lib_cell area]
-        set pins [lsort [lmap pin [get_lib_pins -of_objects $lib_cell] {get_property $pin name}]]
-        foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
-            set name [get_property $cell name]
-            if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]
-                || [string match {*x1p*} $name] || [string match {*xp*} $name]
-                || [get_property $cell area] >= $area
-                || [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_property $pin name}]] ne $pins} {
-                continue
-            }
-            lappend found [list [get_property $cell area] $name]
-        }
-        set found [lmap entry [lsort -real -decreasing -index 0 $found] {lindex $entry 1}]
-    }
-    dict set smaller_cells $master $found
-    return $found
-}
-
-set downsized 0
-foreach inst [get_cells *] {
-    set name [get_full_name $inst]
-    if {[clock_cell $inst] || [string match spare_* $name]} continue
-    set master [get_property $inst ref_name]
-    set sizes [smaller_cells $master]
-    if {![llength $sizes] || [worst_setup_slack $inst] < $::env(VT_RECOVERY_SLACK)} continue
-    set kept $master
-    foreach size $sizes {
-        replace_cell $name $size
-        if {[worst_setup_slack $inst] < $::env(VT_RECOVERY_FLOOR)
-            || [worst_output_slew $inst] > $::env(SIZE_RECOVERY_SLEW)} {
-            replace_cell $name $kept
-            break
-        }
-        set kept $size
-    }
-    if {$kept ne $master} {
-        incr downsized
-    }
-}
-puts "ECO: $downsized buffers and inverters made smaller"
-repair_design_helper
-
 # Only new and resized cells move: the others are locked while the rows are
 # legalized. A change of threshold alone keeps the cell's footprint, pins and
 # wires.
@@ -544,57 +437,6 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $moved] cells new, resized or moved, $changed nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# With the size recovery the round routes about 6,000 nets again, and on the
-# layout of d4eaaf5 two gcell edges were left one track over their derated
-# capacity, with free tracks on both, at the same place in two trials. The
-# nets that the report names at each such edge are routed once more, with the
-# other routes in place, up to three times, and the markers are cleared
-# before each time, so that the overflow check judges the last route alone.
-proc congestion_nets {report} {
-    set names {}
-    if {![file exists $report]} {
-        return $names
-    }
-    set handle [open $report]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regsub {^net:} $source {} name]} {
-                    lappend names $name
-                }
-            }
-        }
-    }
-    close $handle
-    return [lsort -unique $names]
-}
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-    set category [$block findMarkerCategory "Global route"]
-    if {$category eq "NULL" || [$category getMarkerCount] == 0} break
-    set report [expr {$pass == 1 ? "congestion_eco.rpt" : "congestion_eco_[expr {$pass - 1}].rpt"}]
-    set names [congestion_nets $::env(REPORTS_DIR)/$report]
-    if {![llength $names]} {
-        error "ECO: [$category getMarkerCount] congestion markers and no nets in $report"
-    }
-    odb::dbMarkerCategory_destroy $category
-    global_route -start_incremental
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "ECO: net $name of $report is not in the block"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "ECO: [llength $names] nets at gcell edges over capacity routed again, pass $pass"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
-}
 source $::env(POST_GLOBAL_ROUTE_TCL)
 
 # ------------------------------------------------------------------------------
@@ -618,6 +460,24 @@ detailed_route \
 # Inside the incremental routing session the swaps took the wires of 13,924
 # nets with them, so they are made on the routed block, and every net that
 # had wires must keep them.
+proc clock_cell {inst} {
+    set name [get_full_name $inst]
+    return [expr {[string match ICG* [get_property $inst ref_name]]
+                  || [string match clkbuf* $name] || [string match clkload* $name]
+                  || [string match macro_clock* $name]}]
+}
+
+proc worst_setup_slack {inst} {
+    set worst inf
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 set wired 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
