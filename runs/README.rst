@@ -355,8 +355,10 @@ Record                             Subject
                                    clean-checkout sign-off
 ``lookup_training.rst``            release 1.5: one training update per
                                    lookup, scan order by clock leaf, hold
-                                   round, and the clean-checkout sign-off,
-                                   which missed the power goal
+                                   round, the clean-checkout sign-off,
+                                   which missed the power goal, and the
+                                   threshold and size recoveries tried
+                                   against that miss
 =================================  ==============================================
 
 ``signoff.csv`` holds the figures that sign-off recorded in the release run

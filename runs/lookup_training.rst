@@ -16,7 +16,8 @@ indices, which can be the counter of an unrelated PC. This record gives the
 fault, the mend and its test, and the layout of the mended RTL, on which the
 flow's scan order and a new hold round brought the block back under its cell
 target and met hold. Its release run missed one sign-off goal, the
-standard-cell power at the workload, so release 1.5 is not signed off.
+standard-cell power at the workload, so release 1.5 is not signed off. The
+record then splits that power and gives the recoveries tried against it.
 
 A Lookup Meeting Several Candidates
 ===================================
@@ -135,8 +136,8 @@ On the layout with the new scan order it found no end under zero (worst
 +1.57 ps) and changed nothing, and sign-off's slack check on that layout
 passed with setup +43.5 ps at SS and hold +1.7 ps at FF.
 
-Release Run
-===========
+First Release Run
+=================
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 NUM_CORES=8`` on a
 clean checkout of ``82036fe`` with an empty build folder built every stage
@@ -201,6 +202,131 @@ cause was not traced: the larger synthesis of the mended RTL, the repair
 buffers of its new critical path and the longer scan links, which toggle
 with their flops in the functional mode, are candidates, and none was
 measured alone.
+
+Power at the Workload
+=====================
+
+``make platform`` and ``make pnr-final views NUM_CORES=8`` in a work tree at
+``d4eaaf5``, whose flow is that of ``82036fe``, gave the same layout again,
+and ``signoff run signoff/tours_ipb.toml --only slack,power`` on it gave
+setup +43.5 ps, hold +1.7 ps and 4.876 mW of standard-cell power, as in the
+release run. Sign-off takes the power with the SS Liberty, where the
+standard cells leak 0.251 mW: the 1,464 SLVT cells 0.066 mW and the 23,370
+LVT cells 0.070 mW. The trials below changed cells in a session of the
+router on that layout, with sign-off's SS parasitics, the functional
+constraints and propagated clocks (worst setup 43.06 ps there, against
+sign-off's 43.50 ps), and then replayed the changes with ``replace_cell``
+in a copy of sign-off's own power script, with its activity and
+parasitics. Power is that of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial on the routed layout of ``d4eaaf5``
+     - Cells changed
+     - Worst setup in the session
+     - Standard-cell power
+   * - none
+     - 0
+     - 43.06 ps
+     - 4.8758 mW
+   * - threshold recovery from 45 ps of slack, floor 45 ps
+     - 99 SLVT, 450 LVT
+     - 43.06 ps
+     - 4.8663 mW
+   * - threshold recovery from 35 ps, floor 35 ps
+     - 223 SLVT, 730 LVT
+     - 34.16 ps
+     - 4.8549 mW
+   * - threshold recovery from 25 ps, floor 25 ps
+     - 270 SLVT, 968 LVT
+     - 24.21 ps
+     - 4.8470 mW
+   * - the router's power recovery (``repair_timing -recover_power 100``),
+       setup margin 25, 30, 35 or 40 ps
+     - 0: each took all of its changes back
+     - 43.06 ps
+     - not taken
+   * - next smaller sizes of the same function and threshold, from 45 ps,
+       floor 45 ps, slew at the loads within 250 ps
+     - 3,349
+     - 32.89 ps
+     - 4.8220 mW
+
+The cells on the slowest paths keep their low thresholds, so threshold
+recovery alone missed the goal even at a floor of 25 ps. The smaller
+sizes saved 0.054 mW: 1,846 buffers 0.039 mW in their own power, 984
+inverters 0.007 mW, 200 flops 0.002 mW, 319 other gates 0.0004 mW, and the
+cells that drive them 0.006 mW through smaller input loads. Setup repair
+sizes a cell up for the worst path through it at that moment and does not
+size it back once later moves have given that path slack. The session's
+worst setup fell to 32.89 ps although each change kept 45 ps at the
+changed cell's pins; the cause was not traced, and the session estimates
+the wires of nets whose pins changed.
+
+Commit ``2240141`` added a size recovery to the ECO round after its last
+setup repair, and started the threshold recovery at 45 ps in place of 60 ps.
+Made for every kind of gate, it made 4,764 cells smaller and routed 8,811
+nets again, and global routing left two gcell edges one track over their
+derated capacity, with free tracks on both, so the overflow check stopped
+the round. Limited to buffers and inverters it made 3,593 cells smaller,
+routed 6,000 nets again and stopped at two edges, one of them at the same
+place (57.0, 103.2 um) with the same nets. Commit ``35a9587`` routed the
+nets that the congestion report names at such an edge once more, with the
+other routes in place and the markers cleared, up to three times: the
+first pass left one edge one track over, and the second none. That round
+then routed, and the hold round found no end under zero (worst +0.18 ps)
+and changed nothing. ``signoff run signoff/tours_ipb.toml --only
+slack,power`` on this layout gave:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 933 s
+   PASS  power        4 of 4 items passed, 1140 s
+   figures: power_mw=20.122 period_ns=1.1765 setup_slack_ns=0.002519 hold_slack_ns=0.00017
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - ``d4eaaf5``
+     - with the size recovery
+   * - setup slack, ``func`` at SS
+     - +43.5 ps
+     - +2.5 ps
+   * - hold slack at FF
+     - +1.7 ps
+     - +0.17 ps
+   * - standard-cell power at the workload
+     - 4.8758 mW
+     - 4.8717 mW
+   * - internal and switching power
+     - 2.6477 and 2.0272 mW
+     - 2.6260 and 1.9896 mW
+   * - leakage power
+     - 0.2513 mW
+     - 0.3065 mW
+   * - threshold recovery: SLVT to LVT, LVT to RVT
+     - 4,198 and 7,570
+     - 3,342 and 6,100
+
+The smaller sizes took 0.059 mW off the internal and switching power, as the
+trial on the routed layout had measured, but the threshold recovery after
+detailed routing found the slack already spent and left 856 more SLVT and
+1,470 more LVT cells, which leaked 0.055 mW more, so the power fell by 0.004
+mW only. Setup fell to +2.5 ps, under the specification's floor of release
+1.2's +31.9 ps ("Tours-IPB Specification", Hold margins). The trial had shown
+about 10 ps of that loss within its session, before any net was routed again;
+the worst paths of the routed layout were not read, so the cause of the rest
+is not known. Commit ``97af343`` takes both changes out again, and the flow is
+that of ``82036fe``. The power goal stays missed and listed in
+``signoff/pending``. By reasoning from these figures, not by a trial: the
+threshold and size recoveries draw on the same setup slack, so a recovery that
+weighs a threshold raise against a smaller size for each cell by the power
+each saves, made before detailed routing rather than in the ECO round, is the
+next candidate.
 
 Not run: the macros have typical-only views, so the IR drop, the power and
 every path through a macro are estimates. The hold round was seen to mend
