@@ -119,6 +119,26 @@ export HOLD_SETUP_MARGIN      = 35
 export VT_RECOVERY_SLACK      = 60
 export VT_RECOVERY_FLOOR      = 45
 
+# The power round gives a buffer or inverter whose pins keep
+# SIZE_RECOVERY_SLACK of setup slack (ps) a smaller size while every path
+# through it and through the cells it drives keeps SIZE_RECOVERY_FLOOR, and
+# the slew at its loads stays within SIZE_RECOVERY_SLEW at SS. It reads
+# parasitics extracted as sign-off extracts them, and keeps the floor of
+# threshold recovery. With a slew limit of 250 ps, a BUFx5 made a BUFx2 drove
+# 35 loads at 220 ps, and once its net was routed again the path through it
+# had lost 10 ps, and sign-off's setup was +35.3 ps on that trial layout (run
+# record "Lookup Training with Several Candidates").
+export SIZE_RECOVERY_SLACK    = 45
+export SIZE_RECOVERY_FLOOR    = 45
+export SIZE_RECOVERY_SLEW     = 150
+
+# The hold round reads parasitics extracted as sign-off extracts them, and
+# raises the threshold of SLVT and LVT cells whose pins keep VT_FINAL_SLACK
+# of setup slack while every path through them and through the cells they
+# drive keeps VT_FINAL_FLOOR, above release 1.2's +31.9 ps.
+export VT_FINAL_SLACK         = 45
+export VT_FINAL_FLOOR         = 40
+
 # The ECO round delays a clock leaf whose port registers it finds more than
 # ECO_PORT_EARLY (ps) ahead of the registers' mean at SS, inside the
 # specification's 30 ps for the port registers.

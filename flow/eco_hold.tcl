@@ -1,17 +1,18 @@
 # ------------------------------------------------------------------------------
-# eco_hold.tcl       Hold round on the block that the ECO round routed
+# eco_hold.tcl       Hold round on the block that the power round routed
 # ------------------------------------------------------------------------------
 # The ECO round repairs hold on the routed wires and then routes the nets that
-# it changed again, so the ends on those nets see new wires that no repair has
-# read. This round reads the ECO round's block with parasitics extracted as
-# sign-off extracts them, and mends only the ends that miss hold at the fast
-# corner, to ECO_HOLD_AIM, with the hold cells freed and every cell of the
-# block locked in place. Only the nets whose pins change are routed again.
-# With no end missing, the block is written back unchanged.
+# it changed again, and the power round makes cells smaller and routes their
+# nets again, so the ends on those nets see new wires and loads that no hold
+# repair has read. This round reads the power round's block with parasitics
+# extracted as sign-off extracts them, and mends only the ends that miss hold
+# at the fast corner, to ECO_HOLD_AIM, with the hold cells freed and every
+# cell of the block locked in place. Only the nets whose pins change are
+# routed again. With no end missing, the block is written back unchanged.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+load_design 5_4_power.odb 5_route.sdc
 source [file join $flow_dir eco_steps.tcl]
 
 set block [ord::get_db_block]
@@ -30,6 +31,25 @@ if {[llength $macro_clock_pins] != 13} {
     error "ECO hold: found [llength $macro_clock_pins] macro clock pins, expected 13"
 }
 unset_clock_uncertainty -hold $macro_clock_pins
+
+# ------------------------------------------------------------------------------
+# Threshold recovery on the extracted wires
+# ------------------------------------------------------------------------------
+# The ECO round raised thresholds from VT_RECOVERY_SLACK on wires that it
+# estimated, and the power round has since made cells smaller. Here the timer
+# reads the routed wires as sign-off does, so each SLVT or LVT cell off the
+# clock network whose pins keep VT_FINAL_SLACK of setup slack takes the next
+# higher threshold while every path through it and through the cells it
+# drives keeps VT_FINAL_FLOOR (recovery.tcl). The change keeps the cell's
+# footprint, pins and wires, and a slower cell only adds hold slack, so it is
+# made ahead of hold repair and outside the routing session.
+source [file join $flow_dir recovery.tcl]
+recovery::find_clock_network
+set wired [eco_steps::wired_nets]
+recovery::raise_thresholds $::env(VT_FINAL_SLACK) $::env(VT_FINAL_FLOOR)
+if {[eco_steps::wired_nets] != $wired} {
+    error "ECO hold: [expr {$wired - [eco_steps::wired_nets]}] nets lost their wires in the threshold recovery"
+}
 
 puts "ECO hold: before the round"
 report_worst_slack -max

@@ -535,6 +535,37 @@ proc eco_steps::repair_new {} {
 # ------------------------------------------------------------------------------
 # Wires of the changed nets
 # ------------------------------------------------------------------------------
+# The number of nets that have wires
+proc eco_steps::wired_nets {} {
+    set wired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr wired
+        }
+    }
+    return $wired
+}
+
+# The nets that a congestion report names as sources at an edge over capacity
+proc eco_steps::congestion_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regsub {^net:} $source {} name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
 proc eco_steps::route_changed {} {
     variable block
     variable stem
@@ -553,6 +584,40 @@ proc eco_steps::route_changed {} {
     puts "ECO: $changed nets to route"
 
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+
+    # On a trial on the layout of d4eaaf5 that routed about 6,000 nets again
+    # after a size recovery, global routing left two gcell edges one track
+    # over their derated capacity, with free tracks on both, at the same place
+    # in two runs. The nets that the report names at each such edge are routed
+    # once more, with the other routes in place, up to three times, and the
+    # markers are cleared before each time, so that the check below judges
+    # the last route alone.
+    set report $::env(REPORTS_DIR)/congestion_$stem.rpt
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set category [$block findMarkerCategory "Global route"]
+        if {$category eq "NULL" || [$category getMarkerCount] == 0} break
+        set names [congestion_nets $report]
+        if {![llength $names]} {
+            error "ECO: [$category getMarkerCount] congestion markers and no nets in $report"
+        }
+        odb::dbMarkerCategory_destroy $category
+        global_route -start_incremental
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "ECO: net $name of $report is not in the block"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "ECO: [llength $names] nets at gcell edges over capacity routed again, pass $pass"
+        set report $::env(REPORTS_DIR)/congestion_${stem}_$pass.rpt
+        global_route -end_incremental -congestion_report_file $report
+    }
     set category [$block findMarkerCategory "Global route"]
     if {$category ne "NULL" && [$category getMarkerCount] > 0} {
         error "ECO: global routing left [$category getMarkerCount] congestion markers"
