@@ -1422,11 +1422,17 @@ The margins follow from the differences as below.
   of 2 ps covers. Without the vias' resistance, sign-off found ends 1.2 ps
   short at that aim on a trial. The round drops the extra uncertainty at the
   macro clock pins and reads the fill inputs' delay afresh.
-* Hold round. The ECO round routes the nets that it changed again, so their
-  ends see wires that its repair did not read. The hold round extracts the
-  round's block in the same way and mends only the ends that miss hold, to
-  the aim of 2 ps, with every cell locked in place, and routes the nets whose
-  pins changed. With no end missing it changes nothing.
+* Power round. The ECO round's block is extracted in the same way, and the
+  power round makes buffers and inverters smaller where setup allows
+  (section 13), and routes the nets on their pins again. It repairs no
+  hold: smaller cells load their drivers less, which can leave ends on the
+  drivers' other paths short, and the hold round mends them.
+* Hold round. The ECO round and the power round route the nets that they
+  changed again, so their ends see wires that no repair read. The hold round
+  extracts the power round's block in the same way, raises thresholds where
+  setup allows (section 13), and then mends only the ends that miss hold,
+  to the aim of 2 ps, with every cell locked in place, and routes the nets
+  whose pins changed. With no end missing it changes no wire.
 
 Each hold repair in the clock tree step and the ECO round is followed by a
 slew repair and a second hold repair. A hold cell that drives write data into
@@ -1464,6 +1470,18 @@ keeps, on the step's own wires.
      - a cell with 60 ps of setup slack at its pins takes the next higher
        threshold
      - the change is kept only if all paths through the cell keep 45 ps
+   * - size recovery, power round
+     - a buffer or inverter with 45 ps of setup slack at its pins takes
+       smaller sizes of its threshold
+     - a size is kept only if all paths through the cell keep 45 ps, no path
+       through a cell that it drives falls under 45 ps where it was above,
+       and the slew at its loads stays within 150 ps at SS
+   * - threshold recovery, hold round ahead of its hold repair
+     - a cell with 45 ps of setup slack at its pins takes the next higher
+       threshold
+     - the change is kept only if all paths through the cell keep 40 ps and
+       no path through a cell that it drives falls under 40 ps where it was
+       above
 
 The reasons are given below.
 
@@ -2195,6 +2213,38 @@ detailed routing, where setup allows (section 10.1). A change of threshold
 keeps the cell's footprint, pins and wires. On that trial it moved 1,976
 cells from SLVT to LVT and 5,647 from LVT to RVT, and leakage fell to
 0.24 mW.
+
+Setup repair sizes buffers and inverters up for the worst path through them
+at that moment, and does not size them back once later moves have given that
+path slack. The RTL of release 1.5 took the standard cells to 4.876 mW at the
+workload on the layout of ``82036fe``, over the goal of 4.8386 mW (run record
+"Lookup Training with Several Candidates"). Two recoveries follow the ECO
+round, each on parasitics extracted as sign-off extracts them, where the
+flow's timer read setup within 1 ps of sign-off's on two layouts:
+
+* The power round gives each buffer and inverter off the clock network,
+  other than spares, whose pins keep 45 ps of setup slack the next smaller
+  size of its function and threshold, and the next after it, while every
+  path through the cell keeps 45 ps, no path through a cell that it drives
+  falls under 45 ps where it was above, and the slew at its loads stays
+  within 150 ps at SS. A size whose input loads its driver more is not
+  taken (BUFx3 and BUFx5 have a larger input than BUFx4). The timer carries
+  the worst slew of a gate's inputs to its output, so a smaller cell on a
+  path with slack slows the other paths through the gates it drives: on the
+  routed layout of ``d4eaaf5``, checked at its own pins alone, the recovery
+  took worst setup from 43.1 to 33.3 ps, and checked at the driven cells too,
+  to 42.7 ps. The resized cells keep their origin, which stays legal since
+  they are narrower, and the nets on their pins are routed again. With a
+  slew limit of 250 ps, a BUFx2 left driving 35 loads at 220 ps lost 10 ps
+  once its net was routed again, and sign-off's setup was +35.3 ps.
+* The hold round, on the power round's block extracted afresh, gives each
+  SLVT or LVT cell off the clock network whose pins keep 45 ps the next
+  higher threshold, while every path through it keeps 40 ps and no path
+  through a cell that it drives falls under 40 ps where it was above, ahead
+  of its hold repair. The floor lies 8 ps above release 1.2's +31.9 ps,
+  because these wires are read as sign-off reads them; the ECO round's own
+  recovery keeps 45 ps, since the nets that it changed are estimated there
+  (section 10.1).
 
 For IR analysis each data macro draws 3.0 mW, each tag macro 0.6 mW and the
 filter macro 0.8 mW, 15.2 mW in all. At 0.63 V the limit of 2.5% is 15.75 mV on

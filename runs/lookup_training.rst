@@ -335,3 +335,115 @@ router's log and not by sign-off; on the release layout it found none. The
 new scan order was not compared with the old one on any RTL but that of
 ``e3ff246``. The differences in synthesis between release 1.4 and the mended
 RTL beyond the select were not traced further.
+
+The Power Round
+===============
+
+The worst path of the layout with the size recovery in the ECO round, read
+afterwards from sign-off's report of that run, ran through ``INVx1`` cells
+that drove 13 fF at 174 and 209 ps of slew; which of its cells the recovery
+had changed was not traced. A session of the router on the routed layout of ``d4eaaf5``, with sign-off's SS
+parasitics and the functional constraints, compared a path before and after
+the smaller sizes of the first trial (buffers and inverters only, off the
+clock network): the path from ``u_core.u_tag.rd_line[3]`` to
+``u_core.u_demand.ready_q`` had the same cells and loads, but its slack fell
+from 44.4 to 33.3 ps, because the slew at the outputs of its full adders had
+grown from 60 to 77 ps and from 83 to 101 ps. The timer carries the worst
+slew of a gate's inputs to its output, and smaller cells on the adders' other
+inputs, whose own paths kept their slack, had slowed those inputs. A check at
+the changed cell's own pins does not see this. Two more faults of the check
+were found in the library: ``BUFx3`` and ``BUFx5`` load their input with
+0.588 fF against 0.511 fF for ``BUFx4``, and ``BUFx6f`` with 1.119 fF against
+0.796 fF for ``BUFx8``, so such a step slows the driver's other paths.
+
+Trials in that session, with the power replayed in a copy of sign-off's power
+script with its activity and parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Trial on the routed layout of ``d4eaaf5``, from and with a floor of
+       45 ps unless given
+     - Cells changed
+     - Worst setup in the session
+     - Standard-cell power
+   * - none
+     - 0
+     - 43.06 ps
+     - 4.8758 mW
+   * - smaller buffers and inverters off the clock network, checked at
+       their own pins, slew within 250 ps
+     - 2,794
+     - 33.32 ps
+     - 4.8290 mW
+   * - the same, checked at the cells they drive too
+     - 2,766
+     - 42.67 ps
+     - 4.8289 mW
+   * - the same from and with a floor of 40 ps
+     - 2,864
+     - 39.02 ps
+     - 4.8266 mW
+   * - checked at the driven cells, then thresholds raised from 45 ps with a
+       floor of 40 ps, also checked at the driven cells
+     - 2,766, then 137 SLVT and 636 LVT
+     - 40.01 ps
+     - 4.8151 mW
+   * - the same with the slew within 150 ps and no size that loads its
+       driver more
+     - 1,981, then 135 SLVT and 643 LVT
+     - 40.05 ps
+     - 4.8271 mW
+
+Commit ``f321557`` adds a power round between the ECO round and the hold
+round ("Tours-IPB Specification", Power). It reads the ECO round's block with
+parasitics extracted as sign-off extracts them, makes buffers and inverters
+smaller from 45 ps with a floor of 45 ps, checked at the cells they drive
+too, and routes the nets on their pins again. The hold round, on its own
+extraction of that block, then raises thresholds from 45 ps with a floor of
+40 ps before its hold repair. The threshold recovery of the ECO round is
+unchanged. Both trials below ran from the ECO round of the layout of
+``f321557``'s flow, whose worst setup on its extraction was 43.06 ps as on
+``d4eaaf5``, and were judged by ``signoff run signoff/tours_ipb.toml --only
+slack,power``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - slew within 250 ps
+     - slew within 150 ps
+   * - buffers and inverters made smaller
+     - 2,591
+     - 1,696
+   * - nets routed again
+     - 4,148
+     - 2,699
+   * - thresholds raised in the hold round, SLVT and LVT
+     - 166 and 687
+     - 158 and 697
+   * - worst setup and hold in the hold round's session
+     - 34.81 and 0.94 ps
+     - 37.74 and 0.30 ps
+   * - setup slack, ``func`` at SS, sign-off
+     - +35.3 ps
+     - +37.8 ps
+   * - worst hold slack, sign-off
+     - +0.9 ps, at FF
+     - +0.8 ps, at SS
+   * - standard-cell power at the workload, sign-off
+     - 4.7836 mW
+     - 4.8090 mW
+
+With a slew limit of 250 ps the worst path of the hold round's session ran
+through ``rebuffer4476``, a ``BUFx5`` made a ``BUFx2`` that drove 35 loads
+with 28.1 fF at 220 ps of slew; the path had kept 45 ps in the power round
+and read 34.5 ps once the net was routed again. The limit of 150 ps keeps
+such drivers larger, and the second trial kept 2.5 ps more of setup for
+0.025 mW more power, still 0.030 mW under the goal. In both trials the power
+fell further than the session had estimated (4.8151 and 4.8271 mW); the
+routed nets were not compared with the estimate, so the cause is not known.
+Hold kept less than on ``d4eaaf5`` (+1.7 ps), since the smaller loads speed
+the drivers' other paths and the hold round mends only ends under zero.
