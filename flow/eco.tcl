@@ -2,6 +2,7 @@
 # eco.tcl            Timing repair round on the routed block
 # ------------------------------------------------------------------------------
 
+set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -467,16 +468,8 @@ proc clock_cell {inst} {
                   || [string match macro_clock* $name]}]
 }
 
-proc worst_setup_slack {inst} {
-    set worst inf
-    foreach pin [get_pins -of_objects $inst] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
+source [file join $flow_dir recovery.tcl]
+namespace import recovery::worst_setup_slack
 
 set wired 0
 foreach net [$block getNets] {

@@ -17,12 +17,7 @@ source [file join $flow_dir eco_steps.tcl]
 
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_HOLD_SPEF)
-}
+eco_steps::read_timing $::env(ECO_HOLD_SPEF)
 
 # The clock tree step's extra hold uncertainty at the macro clock pins came in
 # with the flow's SDC, as in the ECO round

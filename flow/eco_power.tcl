@@ -22,12 +22,7 @@ source [file join $flow_dir eco_steps.tcl]
 
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_POWER_SPEF)
-}
+eco_steps::read_timing $::env(ECO_POWER_SPEF)
 
 puts "ECO power: before the round"
 report_worst_slack -max

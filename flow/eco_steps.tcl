@@ -53,6 +53,19 @@ proc eco_steps::begin {name} {
     global_route -start_incremental
 }
 
+# The functional constraints with the built tree's clocks, and one extracted
+# SPEF for both corners, since the platform has one set of extraction rules
+proc eco_steps::read_timing {spef} {
+    uplevel #0 {
+        set ::clock_tree_built 1
+        read_sdc $::env(FUNC_SDC_FILE)
+        set_propagated_clock [all_clocks]
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Queries on the released netlist
 # ------------------------------------------------------------------------------

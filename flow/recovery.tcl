@@ -14,6 +14,7 @@
 namespace eval recovery {
     variable clock_cells [dict create]
     variable smaller     [dict create]
+    namespace export worst_setup_slack
 }
 
 # ------------------------------------------------------------------------------
