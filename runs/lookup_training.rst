@@ -16,8 +16,10 @@ indices, which can be the counter of an unrelated PC. This record gives the
 fault, the mend and its test, and the layout of the mended RTL, on which the
 flow's scan order and a new hold round brought the block back under its cell
 target and met hold. Its release run missed one sign-off goal, the
-standard-cell power at the workload, so release 1.5 is not signed off. The
-record then splits that power and gives the recoveries tried against it.
+standard-cell power at the workload. The record then splits that power,
+gives the recoveries tried against it and the power round that met the goal,
+and a second release run, whose audit of the functional timing ran past
+sign-off's time-out, so release 1.5 is not signed off.
 
 A Lookup Meeting Several Candidates
 ===================================
@@ -447,3 +449,82 @@ fell further than the session had estimated (4.8151 and 4.8271 mW); the
 routed nets were not compared with the estimate, so the cause is not known.
 Hold kept less than on ``d4eaaf5`` (+1.7 ps), since the smaller loads speed
 the drivers' other paths and the hold round mends only ends under zero.
+
+Release Run of the Power Round
+==============================
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 NUM_CORES=8`` on a
+clean checkout of ``a42d1a4`` with an empty build folder built every stage,
+ran sign-off's ``--record`` run and the project's own checks, which all
+passed. The power round and the hold round repeated the second trial
+exactly (1,696 cells made smaller, 2,699 nets routed again, 158 and 697
+thresholds raised, worst hold 0.30 ps in the hold round's session).
+Sign-off ended as below:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 1208 s
+   PASS  power        4 of 4 items passed, 2162 s
+   ERROR sdc          0 of 1 items passed, 5043 s
+           error run: openroad had not finished after 60 minutes
+   ERROR clocks       0 of 1 items passed, 5043 s
+   FAIL  goals        10 of 11 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tours_ipb:goals: remove the row
+   SIGNOFF FAIL tours_ipb (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The standard-cell power goal passed at 4.809 mW. The goals check failed only
+on the pending row of that goal, which is now removed. The clocks, sdc,
+constrained and exceptions checks share one audit of the functional timing
+at SS, which had read 1,184 of the 1,920 input ports after hold when the
+60-minute time-out ended it, where the whole clocks check of ``82036fe``
+took 39 minutes. The cause was not traced. The configuration now triples
+every time-out, the four checks are listed in ``signoff/pending``, and a run
+of those four checks alone was started on the same build. The ``--release``
+run was not made, and ``runs/signoff.csv`` keeps release 1.4's record.
+
+The picture below shows the M7 wires of this run's routed block over the
+macro outlines.
+
+.. image:: tours_ipb_routed_1_5.png
+   :width: 480
+   :alt: M7 wires of release 1.5's routed block over the macro outlines
+
+The table below compares the layout with the first release run, with the
+cell counts of ``checks/cell_classes.py`` and the power by class of ``make
+power-classes``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - ``82036fe``
+     - ``a42d1a4``
+   * - setup slack, ``func`` at SS
+     - +43.5 ps
+     - +37.8 ps
+   * - hold slack, worst mode and corner
+     - +1.7 ps
+     - +0.8 ps (SS), +1.5 ps at FF
+   * - standard-cell power at the workload
+     - 4.876 mW
+     - 4.809 mW
+   * - leakage power
+     - 0.251 mW
+     - 0.233 mW
+   * - hold cells, standard cells
+     - 1,141, 54,409
+     - 1,141, 54,409
+   * - repair buffers' power
+     - 0.8397 mW
+     - 0.7943 mW
+   * - other logic's power
+     - 0.6420 mW
+     - 0.6235 mW
+   * - static IR drop
+     - not taken from the record
+     - 1.90%
+
+Not run: the ``--release`` run, and a verdict of the clocks, sdc,
+constrained and exceptions checks on this layout. The routed nets of the
+power round were not compared with the session's estimate.
