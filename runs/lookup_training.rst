@@ -478,8 +478,10 @@ constrained and exceptions checks share one audit of the functional timing
 at SS, which had read 1,184 of the 1,920 input ports after hold when the
 60-minute time-out ended it, where the whole clocks check of ``82036fe``
 took 39 minutes. The cause was not traced. The configuration now triples
-every time-out, the four checks are listed in ``signoff/pending``, and a run
-of those four checks alone was started on the same build. The ``--release``
+every time-out, and the four checks are listed in ``signoff/pending``. A run
+of those four checks alone with that setting on the same build, beside the
+CI run, had not reached the input ports' entries after hold within 50
+minutes, and was stopped unfinished. The ``--release``
 run was not made, and ``runs/signoff.csv`` keeps release 1.4's record.
 
 The picture below shows the M7 wires of this run's routed block over the
